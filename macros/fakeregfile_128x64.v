@@ -1,0 +1,26 @@
+// behavioural model with the kit macro's pins; a masked write replaces the enabled bits
+module fakeregfile_128x64 (
+  output reg [64-1:0] rdata_out,
+  input [7-1:0] raddr_in,
+  input ren_in,
+  input rclk,
+  input [7-1:0] waddr_in,
+  input wen_in,
+  input [64-1:0] wdata_in,
+  input [64-1:0] wmask_in,
+  input wclk
+);
+
+  reg [64-1:0] mem [0:128-1];
+
+  always @(posedge wclk) begin
+    if (wen_in)
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+  end
+
+  always @(posedge rclk) begin
+    if (ren_in)
+      rdata_out <= mem[raddr_in];
+  end
+
+endmodule
