@@ -65,7 +65,8 @@ address  name           access  fields
 0x0001   CONTROL        W       0 START, 1 SCHEDULED (with START), 2 ABORT, 3 BIST_START
 0x0002   STATUS         RO/W1C  0 RUNNING, 1 CHECKING, 2 DONE (W1C), 3 GAP (W1C),
                                 4 MISALIGN (W1C), 5 REFUSED (W1C), 6 BIST_BUSY,
-                                7 BIST_DONE (W1C), 8 BIST_FAIL (W1C), 19:16 ALARM (W1C)
+                                7 BIST_DONE (W1C), 8 BIST_FAIL (W1C), 9 FILL_BUSY,
+                                19:16 ALARM (W1C)
 0x0003   FRAMES         RW      15:0 frames to accumulate (0 is taken as 1); reset 16
 0x0004   WARMUP         RW      7:0 frames discarded first (below 4 is taken as 4); reset 4
 0x0005   START_AT       RW      31:0 origin of a scheduled start
@@ -79,6 +80,11 @@ address  name           access  fields
 0x000C+p ACLR_RESULT_p  RO      15:1 failing channels of path p in the last check
 0x0010+j ACLR_LIMIT_j   RW      23:0 least ratio of carrier to channel j power; 0 off;
                                 j = 1 to 15; reset 0
+0x0020   COEF_FILL      W       15:0 value, 18:16 tap t, 19 all taps: the value is written
+                                into tap t (or every tap) of every branch
+0x0021   MASK_FILL_LIMIT RW     31:0 limit for MASK_FILL; reset 0
+0x0022   MASK_FILL      W       3:0 segment, 4 enable: every mask entry gets
+                                MASK_FILL_LIMIT with this segment and enable
 0x2000+n COEF_n         RW      15:0 prototype coefficient h[n], n = 0 to 5119
 0x4000+2e MASK_LIMIT_e  RW      31:0 limit L of mask entry e = 0 to 511
 0x4001+2e MASK_SEG_e    RW      3:0 segment, 4 enable
@@ -86,6 +92,10 @@ address  name           access  fields
 0x8000+p*0x1000+a       RW      partition p register a (p = 0 to 3, a below 0x1000)
 0xC000+a                W       register a written in all four partitions; reads as partition 0
 =======  =============  ======  ============================================================
+
+``STATUS.BIST_BUSY`` is set while the top's or any partition's memory test
+runs, and ``BIST_DONE`` and ``BIST_FAIL`` cover all levels (the partitions'
+own results stand in their registers). A fill takes about 1,600 core cycles.
 
 ``irq_done`` is ``STATUS.DONE`` and ``IRQ_ENABLE[0]``. ``irq_alarm[p]`` is
 ``STATUS.ALARM[p]`` and ``IRQ_ENABLE[p+1]``. A start clears ``DONE``, ``GAP``,
@@ -144,6 +154,8 @@ PEAK during a measurement or BIST
 BIST_START (top or partition) during a measurement     refused: REFUSED set
 or during BIST of that level
 ABORT with no measurement running                      ignored
+COEF_FILL or MASK_FILL during a measurement            refused: REFUSED set
+START, or a COEF or MASK access, while a fill runs     waits: served once the fill has ended
 two requests to one partition                          served in arrival order, one at a time
 write while ``rst_n`` is low                           not acknowledged until both resets have ended
 ddc_valid low during the run phase                     abort, STATUS.GAP, DONE set, no check or log
