@@ -58,40 +58,33 @@ written.
 
 Top registers:
 
-=======  =============  ======  ============================================================
-address  name           access  fields
-=======  =============  ======  ============================================================
-0x0000   ID             RO      0x41434C52
-0x0001   CONTROL        W       0 START, 1 SCHEDULED (with START), 2 ABORT, 3 BIST_START
-0x0002   STATUS         RO/W1C  0 RUNNING, 1 CHECKING, 2 DONE (W1C), 3 GAP (W1C),
-                                4 MISALIGN (W1C), 5 REFUSED (W1C), 6 BIST_BUSY,
-                                7 BIST_DONE (W1C), 8 BIST_FAIL (W1C), 9 FILL_BUSY,
-                                19:16 ALARM (W1C)
-0x0003   FRAMES         RW      15:0 frames to accumulate (0 is taken as 1); reset 16
-0x0004   WARMUP         RW      7:0 frames discarded first (below 4 is taken as 4); reset 4
-0x0005   START_AT       RW      31:0 origin of a scheduled start
-0x0006   ORIGIN         RO      31:0 origin of the current or last measurement
-0x0007   SAMPLE_INDEX   RO      31:0 sample index when the read reached the core
-0x0008   MASK_CONFIG    RW      6:0 window Wm (0 taken as 1, above 64 as 64), 12:8 shift G;
-                                reset Wm = 1, G = 0
-0x0009   MEAS_COUNT     RO      31:0 measurements started since reset
-0x000A   IRQ_ENABLE     RW      0 done, 4:1 alarm of paths 0 to 3; reset 0x1F
-0x000B   BIST_RESULT    RO      7:0 fail bit of each top macro
-0x000C+p ACLR_RESULT_p  RO      15:1 failing channels of path p in the last check
-0x0010+j ACLR_LIMIT_j   RW      23:0 least ratio of carrier to channel j power; 0 off;
-                                j = 1 to 15; reset 0
-0x0020   COEF_FILL      W       15:0 value, 18:16 tap t, 19 all taps: the value is written
-                                into tap t (or every tap) of every branch
-0x0021   MASK_FILL_LIMIT RW     31:0 limit for MASK_FILL; reset 0
-0x0022   MASK_FILL      W       3:0 segment, 4 enable: every mask entry gets
-                                MASK_FILL_LIMIT with this segment and enable
-0x2000+n COEF_n         RW      15:0 prototype coefficient h[n], n = 0 to 5119
-0x4000+2e MASK_LIMIT_e  RW      31:0 limit L of mask entry e = 0 to 511
-0x4001+2e MASK_SEG_e    RW      3:0 segment, 4 enable
-0x5000+4i+w LOG_i_w     RO      word w of margin log entry i = 0 to 511
-0x8000+p*0x1000+a       RW      partition p register a (p = 0 to 3, a below 0x1000)
-0xC000+a                W       register a written in all four partitions; reads as partition 0
-=======  =============  ======  ============================================================
+================  ===============  ======  ======================================================================================================================================================================
+address           name             access  fields
+================  ===============  ======  ======================================================================================================================================================================
+0x0000            ID               RO      0x41434C52
+0x0001            CONTROL          W       0 START, 1 SCHEDULED (with START), 2 ABORT, 3 BIST_START
+0x0002            STATUS           RO/W1C  0 RUNNING, 1 CHECKING, 2 DONE (W1C), 3 GAP (W1C), 4 MISALIGN (W1C), 5 REFUSED (W1C), 6 BIST_BUSY, 7 BIST_DONE (W1C), 8 BIST_FAIL (W1C), 9 FILL_BUSY, 19:16 ALARM (W1C)
+0x0003            FRAMES           RW      15:0 frames to accumulate (0 is taken as 1); reset 16
+0x0004            WARMUP           RW      7:0 frames discarded first (below 4 is taken as 4); reset 4
+0x0005            START_AT         RW      31:0 origin of a scheduled start
+0x0006            ORIGIN           RO      31:0 origin of the current or last measurement
+0x0007            SAMPLE_INDEX     RO      31:0 sample index when the read reached the core
+0x0008            MASK_CONFIG      RW      6:0 window Wm (0 taken as 1, above 64 as 64), 12:8 shift G; reset Wm = 1, G = 0
+0x0009            MEAS_COUNT       RO      31:0 measurements started since reset
+0x000A            IRQ_ENABLE       RW      0 done, 4:1 alarm of paths 0 to 3; reset 0x1F
+0x000B            BIST_RESULT      RO      7:0 fail bit of each top macro
+0x000C+p          ACLR_RESULT_p    RO      15:1 failing channels of path p in the last check
+0x0010+j          ACLR_LIMIT_j     RW      23:0 least ratio of carrier to channel j power, 0 off, j = 1 to 15; reset 0
+0x0020            COEF_FILL        W       15:0 value, 18:16 tap t, 19 all taps: the value is written into tap t (or every tap) of every branch
+0x0021            MASK_FILL_LIMIT  RW      31:0 limit for MASK_FILL; reset 0
+0x0022            MASK_FILL        W       3:0 segment, 4 enable: every mask entry gets MASK_FILL_LIMIT with this segment and enable
+0x2000+n          COEF_n           RW      15:0 prototype coefficient h[n], n = 0 to 5119
+0x4000+2e         MASK_LIMIT_e     RW      31:0 limit L of mask entry e = 0 to 511
+0x4001+2e         MASK_SEG_e       RW      3:0 segment, 4 enable
+0x5000+4i+w       LOG_i_w          RO      word w of margin log entry i = 0 to 511
+0x8000+0x1000p+a  PATH_p_a         RW      partition p register a (p = 0 to 3, a below 0x1000)
+0xC000+a          ALL_PATHS_a      W       register a written in all four partitions; reads as partition 0
+================  ===============  ======  ======================================================================================================================================================================
 
 ``STATUS.BIST_BUSY`` is set while the top's or any partition's memory test
 runs, and ``BIST_DONE`` and ``BIST_FAIL`` cover all levels (the partitions'
