@@ -1,0 +1,70 @@
+set top $env(SYNTH_TOP)
+set out $env(SYNTH_OUT)
+file mkdir $out/out
+
+# libraries, standard cells first for the units
+read_liberty {*}$env(SYNTH_LIBS)
+
+# no scan twin for DFFHQx4 and DFFLQx4, so flops map to DFFHQN; the instantiated clock gates stay
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+set_thread_count $env(SYNTH_THREADS)
+
+# registers pair by name with the rtl and hold its polarity, so the layout can be proved against it
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+set boxes {}
+foreach box $env(SYNTH_BLACKBOXES) {
+    lappend boxes -blackbox $box
+}
+read_rtl -top $top -ignore_assertions {*}$boxes {*}$env(SYNTH_FILES)
+read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
+
+synthesize -stages $out/out/stages
+write_netlist $out/out/$top.v
+
+report_results > $out/results.txt
+report_estimate -path_count 4 > $out/estimate.txt
+report_checks -path_count 20 -format end > $out/endpoints.txt
+report_checks -path_count 5 > $out/paths.txt
+report_cell_usage > $out/cell_usage.txt
+
+# cell counts and threshold shares
+set cells 0
+set flops 0
+set buffers 0
+set area 0.0
+set macros {}
+array set flavour {R 0 L 0 SL 0}
+foreach cell [get_cells *] {
+    set master [get_property $cell ref_name]
+    if {![regexp {_ASAP7_75t_(R|L|SL)$} $master -> vt]} {
+        lappend macros $master
+        continue
+    }
+    incr cells
+    incr flavour($vt)
+    set area [expr {$area + [get_property $cell area]}]
+    if {[string match DFF* $master]} {
+        incr flops
+    } elseif {[regexp {^(BUF|TIEHI|TIELO)} $master]} {
+        incr buffers
+    }
+}
+
+set report [open $out/counts.txt w]
+puts $report [format "%-16s %s" level $top]
+puts $report [format "%-16s %d" cells $cells]
+puts $report [format "%-16s %d" logic_cells [expr {$cells - $buffers}]]
+puts $report [format "%-16s %d" flops $flops]
+puts $report [format "%-16s %.1f" area_um2 $area]
+foreach vt {R L SL} name {rvt lvt slvt} {
+    puts $report [format "%-16s %d (%.1f%%)" ${name}_cells $flavour($vt) [expr {$cells ? 100.0 * $flavour($vt) / $cells : 0}]]
+}
+puts $report [format "%-16s %.1f" worst_slack_ps [worst_slack -max]]
+puts $report [format "%-16s %.1f" total_neg_slack_ps [total_negative_slack -max]]
+foreach name [lsort -unique $macros] {
+    puts $report [format "%-16s %s x %d" macro $name [llength [lsearch -all -exact $macros $name]]]
+}
+close $report
