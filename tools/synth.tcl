@@ -1,6 +1,5 @@
 set top $env(SYNTH_TOP)
 set out $env(SYNTH_OUT)
-file mkdir $out/out
 
 # libraries, standard cells first for the units
 read_liberty {*}$env(SYNTH_LIBS)
@@ -21,8 +20,9 @@ foreach box $env(SYNTH_BLACKBOXES) {
 read_rtl -top $top -ignore_assertions {*}$boxes {*}$env(SYNTH_FILES)
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
-synthesize -stages $out/out/stages
-write_netlist $out/out/$top.v
+file delete -force $out/stages
+synthesize -stages $out/stages
+write_netlist $out/$top.v
 
 report_results > $out/results.txt
 report_estimate -path_count 4 > $out/estimate.txt
