@@ -1,0 +1,10 @@
+set core_period 678
+set ctrl_period 8138
+source [file join [file dirname [info script]] clocks.sdc]
+
+# mission mode: scan shift and test mode held off
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# scan pins are static in mission mode, so the tester keeps only a small share
+set test_budget 100
+source [file join [file dirname [info script]] ports.sdc]

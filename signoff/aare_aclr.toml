@@ -1,0 +1,49 @@
+include = "signoff/aare_aclr.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/aare_aclr/aare_aclr.v"
+def = "build/flow/aare_aclr/final.def"
+gds = "build/flow/aare_aclr/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/aare_aclr/func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/aare_aclr/mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/aare_aclr/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement; the RTL ties the scan outputs low"
+
+# resets in mission mode: each passes a reset synchronizer in its own domain and in the other one
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ctrl_rst_n"]
+modes = ["func", "mbist"]
+reason = "asynchronous reset inputs; asserted at once, released through cell_reset_sync and two more flops in each domain"

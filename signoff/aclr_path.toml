@@ -1,0 +1,90 @@
+include = "signoff/aclr_path.limits.toml"
+design = "designs/aclr_path.json"
+
+[files]
+synth = "build/synth/aclr_path/aclr_path.v"
+def = "build/flow/aclr_path/final.def"
+gds = "build/flow/aclr_path/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/aclr_path/func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/aclr_path/mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/aclr_path/shift.sdc"]
+
+# port budgets of the partition, shared with the top as the constraints derive them
+[[timing.port]]
+name = "ddc_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.420]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+[[timing.port]]
+name = "coef_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.420]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+[[timing.port]]
+name = "seq_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.420]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+[[timing.port]]
+name = "bus_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.420]
+output_ns = [0.0, 0.420]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+[[timing.port]]
+name = "res_*"
+modes = ["func", "mbist"]
+output_ns = [0.0, 0.420]
+load_ff = 3.0
+
+[[timing.port]]
+name = "stat_*"
+modes = ["func", "mbist"]
+output_ns = [0.0, 0.420]
+load_ff = 3.0
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.420]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement; the RTL ties the scan outputs low"
