@@ -1,0 +1,20 @@
+module path_fft_delay_flops #(
+  parameter int DELAY = 32
+) (
+  input  logic        clk,
+  input  logic [63:0] feedback,
+  output logic [63:0] delayed
+);
+
+  logic [63:0] line [DELAY];
+
+  always_ff @(posedge clk) begin
+    line[0] <= feedback;
+    for (int i = 1; i < DELAY; i++) begin
+      line[i] <= line[i - 1];
+    end
+  end
+
+  assign delayed = line[DELAY - 1];
+
+endmodule
