@@ -19,6 +19,14 @@ sdc = ["constraints/aare_aclr/mbist.sdc"]
 name = "shift"
 sdc = ["constraints/aare_aclr/shift.sdc"]
 
+# every other port and mode: the test pins' share in mission mode is the smallest budget
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.100]
+output_ns = [0.0, 0.100]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["macros/fakeram_256x128.v"]
@@ -47,3 +55,7 @@ scheme = "reset"
 from = ["rst_n", "ctrl_rst_n"]
 modes = ["func", "mbist"]
 reason = "asynchronous reset inputs; asserted at once, released through cell_reset_sync and two more flops in each domain"
+
+# the partition, a hardened block; its views come from the partition's layout
+[[macro]]
+name = "aclr_path"

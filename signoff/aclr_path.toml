@@ -20,50 +20,9 @@ sdc = ["constraints/aclr_path/shift.sdc"]
 
 # port budgets of the partition, shared with the top as the constraints derive them
 [[timing.port]]
-name = "ddc_*"
-modes = ["func", "mbist"]
-input_ns = [0.0, 0.420]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 3.0
-
-[[timing.port]]
-name = "coef_*"
-modes = ["func", "mbist"]
-input_ns = [0.0, 0.420]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 3.0
-
-[[timing.port]]
-name = "seq_*"
-modes = ["func", "mbist"]
-input_ns = [0.0, 0.420]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 3.0
-
-[[timing.port]]
-name = "bus_*"
-modes = ["func", "mbist"]
+name = "*"
 input_ns = [0.0, 0.420]
 output_ns = [0.0, 0.420]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 3.0
-
-[[timing.port]]
-name = "res_*"
-modes = ["func", "mbist"]
-output_ns = [0.0, 0.420]
-load_ff = 3.0
-
-[[timing.port]]
-name = "stat_*"
-modes = ["func", "mbist"]
-output_ns = [0.0, 0.420]
-load_ff = 3.0
-
-[[timing.port]]
-name = "rst_n"
-modes = ["func", "mbist"]
-input_ns = [0.0, 0.420]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3.0
 

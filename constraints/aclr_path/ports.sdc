@@ -4,7 +4,7 @@ set data_outputs [get_ports {bus_ack bus_rdata* res_* stat_* scan_out*}]
 # drivers and loads
 # a timing view is written with port_drivers 0, because a driver on clk would add its delay to every arc
 if {![info exists port_drivers] || $port_drivers} {
-    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 3.0 $data_outputs
 
