@@ -1,0 +1,28 @@
+#!/usr/bin/env bash
+# usage: tests/unit/aare_run.sh TEST [plusargs]; builds into build/top/unit/TEST
+set -euo pipefail
+root=$(cd "$(dirname "$0")/../.." && pwd)
+test=$1
+shift
+out=$root/build/top/unit/$test
+data=$root/build/top/unit/data
+mkdir -p "$out" "$data"
+cd "$root"
+python3 tests/unit/aare_check_ref.py "$data"
+
+wrappers=(rtl/aclr_pkg.sv rtl/cell_clock_gate.sv rtl/cell_sync.sv rtl/cell_reset_sync.sv
+          rtl/mem_sp_256x128.sv rtl/mem_sp_256x64.sv)
+macros=(macros/fakeram_256x128.v macros/fakeram_256x64.v macros/ICGx1_ASAP7_75t_R.v)
+case $test in
+  aare_mask_tb)
+    files=("${macros[@]}" "${wrappers[@]}" rtl/aare_mask.sv tests/unit/aare_mask_tb.sv) ;;
+  aare_top_tb)
+    files=("${macros[@]}" "${wrappers[@]}" tests/unit/aare_path_stub.sv rtl/aare_*.sv
+           tests/unit/aare_top_tb.sv) ;;
+  *)
+    echo "unknown test $test" >&2
+    exit 2 ;;
+esac
+verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module "$test" \
+  -Mdir "$out" -o sim "${files[@]}" > "$out/build.log"
+"$out/sim" +data="$data" "$@"
