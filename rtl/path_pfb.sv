@@ -34,7 +34,6 @@ module path_pfb (
 
   logic                  operand_valid;
   logic                  operand_first;
-  logic [8:0]            operand_pair;
   logic [18:0]           coef_wide [10];
   logic [3:0]            coef_bits [10][6];
   logic [299:0]          coef_digits;
@@ -44,7 +43,7 @@ module path_pfb (
   logic [55:0]           operand_sample;
   logic [111:0]          history [2];
   logic [127:0]          history_triple [2];
-  logic [111:0]          history_next [2];
+  logic [111:0]          history_raw [2];
   logic [111:0]          write_word [2];
 
   logic [MAC_STAGES-1:0] valid_pipe;
@@ -60,7 +59,7 @@ module path_pfb (
   assign load = in_first & ~loaded;
   assign pair = load ? 9'd0 : count;
   assign active = in_valid & (loaded | load);
-  assign read_pair = pair + 9'd2;
+  assign read_pair = pair + 9'd3;
 
   always_ff @(posedge clk) begin
     if (clear | ~run) begin
@@ -122,43 +121,42 @@ module path_pfb (
   end
 
   always_ff @(posedge clk) begin
-    operand_pair <= pair;
     operand_coef <= coef_digits;
     operand_sample <= in_data;
     operand_triple <= sample_triple;
   end
 
-  // history of the pair now at the input, read two cycles ago
+  // history of the pair now at the input, read three cycles ago
   always_ff @(posedge clk) begin
     read_bank <= {read_bank[0], read_pair[0]};
   end
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int lane = 0; lane < 2; lane++) begin
-      history_next[lane] = macro_rdata[lane][read_bank[1]][111:0];
+      history_raw[lane] <= macro_rdata[lane][read_bank[1]][111:0];
     end
   end
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 2; lane++) begin
-      history[lane] <= history_next[lane];
+      history[lane] <= history_raw[lane];
       for (int k = 0; k < 8; k++) begin
-        history_triple[lane][16*k +: 16] <= 16'(signed'(history_next[lane][14*k +: 14])) * 16'sd3;
+        history_triple[lane][16*k +: 16] <= 16'(signed'(history_raw[lane][14*k +: 14])) * 16'sd3;
       end
     end
   end
 
-  // history macros: two pairs ahead are read while the pair in the operand registers is written back
+  // history macros: the pair at the input is written back while the pair three ahead is read
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
       read_en[bank] = active & (read_pair[0] == bank[0]);
     end
     for (int lane = 0; lane < 2; lane++) begin
-      write_word[lane] = {history[lane][83:0], operand_sample[28*lane +: 28]};
+      write_word[lane] = {history_raw[lane][83:0], in_data[28*lane +: 28]};
       for (int bank = 0; bank < 2; bank++) begin
-        macro_we[lane][bank] = operand_valid & (operand_pair[0] == bank[0]);
+        macro_we[lane][bank] = active & (pair[0] == bank[0]);
         macro_ce[lane][bank] = macro_we[lane][bank] | read_en[bank];
-        macro_addr[lane][bank] = macro_we[lane][bank] ? operand_pair[8:1] : read_pair[8:1];
+        macro_addr[lane][bank] = macro_we[lane][bank] ? pair[8:1] : read_pair[8:1];
       end
     end
   end
