@@ -33,10 +33,10 @@ module path_fft (
   logic                       stage_mark_out [STAGES];
   logic [63:0]                stage_y [STAGES];
 
-  logic [31:0]                twiddle_512;
-  logic [31:0]                twiddle_128;
-  logic [31:0]                twiddle_32;
-  logic [31:0]                twiddle_1024;
+  logic [31:0]                next_twiddle_512;
+  logic [31:0]                next_twiddle_128;
+  logic [31:0]                next_twiddle_32;
+  logic [31:0]                next_twiddle_1024;
   logic [63:0]                rotated [4];
   logic [ROTATION_CYCLES-1:0] rotation_marks [4];
 
@@ -135,43 +135,40 @@ module path_fft (
 
   // twiddles of the data that enters y of the second butterfly next cycle
   path_fft_twiddle_512 u_twiddle_512 (
-    .clk    (clk),
     .address(stage_position[1] - 9'd128),
-    .twiddle(twiddle_512)
+    .value  (next_twiddle_512)
   );
 
   path_fft_twiddle_128 u_twiddle_128 (
-    .clk    (clk),
     .address(7'(stage_position[3] - 9'd32)),
-    .twiddle(twiddle_128)
+    .value  (next_twiddle_128)
   );
 
   path_fft_twiddle_32 u_twiddle_32 (
-    .clk    (clk),
     .address(5'(stage_position[5] - 9'd8)),
-    .twiddle(twiddle_32)
+    .value  (next_twiddle_32)
   );
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_rotation
     path_fft_rotator u_rotator_512 (
-      .clk    (clk),
-      .x      (stage_y[1][32 * lane +: 32]),
-      .twiddle(twiddle_512),
-      .y      (rotated[0][32 * lane +: 32])
+      .clk         (clk),
+      .next_twiddle(next_twiddle_512),
+      .x           (stage_y[1][32 * lane +: 32]),
+      .y           (rotated[0][32 * lane +: 32])
     );
 
     path_fft_rotator u_rotator_128 (
-      .clk    (clk),
-      .x      (stage_y[3][32 * lane +: 32]),
-      .twiddle(twiddle_128),
-      .y      (rotated[1][32 * lane +: 32])
+      .clk         (clk),
+      .next_twiddle(next_twiddle_128),
+      .x           (stage_y[3][32 * lane +: 32]),
+      .y           (rotated[1][32 * lane +: 32])
     );
 
     path_fft_rotator u_rotator_32 (
-      .clk    (clk),
-      .x      (stage_y[5][32 * lane +: 32]),
-      .twiddle(twiddle_32),
-      .y      (rotated[2][32 * lane +: 32])
+      .clk         (clk),
+      .next_twiddle(next_twiddle_32),
+      .x           (stage_y[5][32 * lane +: 32]),
+      .y           (rotated[2][32 * lane +: 32])
     );
 
     path_fft_rotator_eighth u_rotator_8 (
@@ -195,16 +192,15 @@ module path_fft (
 
   // lane 1 by W(1024, k), lane 0 waits alongside
   path_fft_twiddle_1024 u_twiddle_1024 (
-    .clk    (clk),
     .address(stage_position[8] - 9'd1),
-    .twiddle(twiddle_1024)
+    .value  (next_twiddle_1024)
   );
 
   path_fft_rotator u_rotator_1024 (
-    .clk    (clk),
-    .x      (stage_y[8][63:32]),
-    .twiddle(twiddle_1024),
-    .y      (upper)
+    .clk         (clk),
+    .next_twiddle(next_twiddle_1024),
+    .x           (stage_y[8][63:32]),
+    .y           (upper)
   );
 
   always_ff @(posedge clk) begin

@@ -17,6 +17,7 @@ module path_fft_butterfly #(
 
   logic [8:0]  count;
   logic        armed;
+  logic        at_output;
   logic        second;
   logic        swap;
   logic [63:0] sum;
@@ -26,22 +27,27 @@ module path_fft_butterfly #(
   assign position = mark_in ? 9'd0 : count;
   assign second = position[SPAN_BIT];
 
+  // the count runs from its own register, away from the load on position
   always_ff @(posedge clk) begin
     if (clear) begin
       count <= 9'd0;
+    end else if (mark_in) begin
+      count <= 9'd1;
     end else begin
-      count <= position + 9'd1;
+      count <= count + 9'd1;
     end
   end
 
   // the mark leaves with position 0 at y, DELAY + 1 cycles after it came
+  assign at_output = ~mark_in & (count == 9'(DELAY));
+
   always_ff @(posedge clk) begin
     if (clear) begin
       armed <= 1'b0;
       mark_out <= 1'b0;
     end else begin
-      armed <= mark_in | (armed & (position != 9'(DELAY)));
-      mark_out <= armed & (position == 9'(DELAY));
+      armed <= mark_in | (armed & ~at_output);
+      mark_out <= armed & at_output;
     end
   end
 

@@ -1,10 +1,11 @@
 module path_fft_rotator (
   input  logic        clk,
+  input  logic [31:0] next_twiddle,
   input  logic [31:0] x,
-  input  logic [31:0] twiddle,
   output logic [31:0] y
 );
 
+  logic [31:0]        twiddle;
   logic signed [15:0] x_re;
   logic signed [15:0] x_im;
   logic signed [15:0] cr;
@@ -33,6 +34,11 @@ module path_fft_rotator (
     end
     return {value[17], {15{~value[17]}}};
   endfunction
+
+  // twiddle of x, one register per lane to keep its fan-out low
+  always_ff @(posedge clk) begin
+    twiddle <= next_twiddle;
+  end
 
   // partial products, twiddle split at bit 8
   always_ff @(posedge clk) begin

@@ -11,6 +11,14 @@ module path_fft_tb;
   logic        out_first;
   logic [8:0]  out_bin;
   logic [63:0] out_data;
+  logic        bist_sel = 1'b0;
+  logic        bist_ce = 1'b0;
+  logic        bist_we = 1'b0;
+  logic [7:0]  bist_addr = 8'd0;
+  logic        bist_data = 1'b0;
+  logic        bist_check = 1'b0;
+  logic        bist_expect = 1'b0;
+  logic        bist_clear = 1'b1;
   logic [4:0]  bist_fail;
 
   logic [67:0] stimulus [DEPTH];
@@ -31,14 +39,14 @@ module path_fft_tb;
     .out_first  (out_first),
     .out_bin    (out_bin),
     .out_data   (out_data),
-    .bist_sel   (1'b0),
-    .bist_ce    (1'b0),
-    .bist_we    (1'b0),
-    .bist_addr  (8'd0),
-    .bist_data  (1'b0),
-    .bist_check (1'b0),
-    .bist_expect(1'b0),
-    .bist_clear (1'b1),
+    .bist_sel   (bist_sel),
+    .bist_ce    (bist_ce),
+    .bist_we    (bist_we),
+    .bist_addr  (bist_addr),
+    .bist_data  (bist_data),
+    .bist_check (bist_check),
+    .bist_expect(bist_expect),
+    .bist_clear (bist_clear),
     .bist_fail  (bist_fail)
   );
 
@@ -67,6 +75,22 @@ module path_fft_tb;
     end
   endtask
 
+  // one pass over addresses 0 to 127; a read is checked two cycles later
+  task automatic bist_pass(input logic write, input logic value, input int from);
+    for (int address = 0; address < 130; address++) begin
+      @(negedge clk);
+      bist_ce = address >= from && address < 128;
+      bist_we = write;
+      bist_addr = 8'(address);
+      bist_data = value;
+      bist_check = !write && address >= from + 2;
+      bist_expect = 1'b0;
+    end
+    @(negedge clk);
+    bist_ce = 1'b0;
+    bist_check = 1'b0;
+  endtask
+
   initial begin
     if (!$value$plusargs("vectors=%s", folder)) begin
       folder = ".";
@@ -86,6 +110,22 @@ module path_fft_tb;
     if (bist_fail !== 5'b00000) begin
       errors++;
       $display("bist_fail %b in mission mode", bist_fail);
+    end
+
+    // memory test access: ones above address 63 reach only the 128-word macros
+    bist_sel = 1'b1;
+    bist_clear = 1'b0;
+    bist_pass(1'b1, 1'b0, 0);
+    bist_pass(1'b0, 1'b0, 0);
+    if (bist_fail !== 5'b00000) begin
+      errors++;
+      $display("bist_fail %b after zeros", bist_fail);
+    end
+    bist_pass(1'b1, 1'b1, 64);
+    bist_pass(1'b0, 1'b0, 0);
+    if (bist_fail !== 5'b00011) begin
+      errors++;
+      $display("bist_fail %b after ones above 63, expected 00011", bist_fail);
     end
     $display("path_fft_tb: %0d marks, %0d bins compared, %0d errors", marks, data_checks, errors);
     if (errors != 0 || data_checks == 0) begin
