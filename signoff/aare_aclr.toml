@@ -49,12 +49,31 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement; the RTL ties the scan outputs low"
 
-# resets in mission mode: each passes a reset synchronizer in its own domain and in the other one
+# resets: each passes a reset synchronizer in its own domain and in the other one
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ctrl_rst_n"]
 modes = ["func", "mbist"]
-reason = "asynchronous reset inputs; asserted at once, released through cell_reset_sync and two more flops in each domain"
+reason = "asynchronous reset inputs, asserted at once and released through cell_reset_sync and two more flops in each domain"
+
+# resets while shifting: the flops behind the synchronizers are on scan chains
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ctrl_rst_n"]
+modes = ["shift"]
+reason = "in shift mode the two flops behind each reset synchronizer shift scan data; the synchronizers have no scan twin and keep their asynchronous clear"
+
+# register port handshake: request and done flag each cross through a two-flop synchronizer
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport.send_q", "u_regport.done_q"]
+reason = "four-phase handshake of the register port between ctrl_clk and clk"
+
+# register port words: held while the handshake crosses, loaded on the synchronized flag
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.send_we", "u_regport.send_addr", "u_regport.send_wdata", "u_regport.core_rdata"]
+reason = "the request words stay held while send_q is high and are loaded in clk behind the synchronized request; the read data is loaded in ctrl_clk behind the synchronized done flag"
 
 # the partition, a hardened block; its views come from the partition's layout
 [[macro]]
