@@ -30,7 +30,7 @@ def polyphase(history, coef):
 
 
 def fft512(z):
-    # radix-2^2 decimation in frequency; position q holds bin bitrev9(q)
+    # radix-2^2 decimation in frequency, leaving bin bitrev9(q) at position q
     d = list(z)
     size = len(d)
     assert size == FFT_POINTS

@@ -78,7 +78,7 @@ def quantize(value):
 
 
 def multitone(count, tones):
-    # tones are (bin, amplitude, phase); every tone repeats each frame
+    # tones are (bin, amplitude, phase) and repeat every frame
     phasors = [(k % BINS, amplitude * cmath.exp(1j * phase)) for k, amplitude, phase in tones]
     return [sum(a * UNIT[(k * n) % BINS] for k, a in phasors) for n in range(count)]
 

@@ -93,3 +93,5 @@ def test_aclr_comparison_is_exact():
     limits = [0, 1 << 23, 1 << 23] + [0] * 13
     assert aclr_check(power, limits) == 1 << 2
     assert aclr_check([0, 5] + [0] * 14, [0] * 16) == 0
+    power = [(1 << 64) - 1, 1 << 41] + [0] * 14
+    assert aclr_check(power, [0, 1 << 23] + [0] * 14) == 1 << 1

@@ -4,7 +4,7 @@ import random
 import numpy as np
 import pytest
 
-from model.arith import half, mj, twiddle
+from model.arith import half, mj, rot, twiddle
 from model.datapath import FFT_POINTS, fft512, fft512_bins, transform
 from model.partition import Partition
 
@@ -78,13 +78,24 @@ def test_fft512_positions_are_bit_reversed():
     assert magnitude.index(max(magnitude)) == 0b110000000
 
 
-def test_fft512_stays_in_16_bits_at_full_scale():
-    rng = random.Random(7)
-    corners = (-32768, 32767)
-    for _ in range(8):
-        z = [(rng.choice(corners), rng.choice(corners)) for _ in range(FFT_POINTS)]
-        for re, im in fft512(z):
-            assert -32768 <= re <= 32767 and -32768 <= im <= 32767
+def quadrature_square(k, phase=0.3):
+    values = []
+    for n in range(FFT_POINTS):
+        angle = 2.0 * math.pi * k * n / FFT_POINTS + phase
+        values.append((32767 if math.cos(angle) >= 0 else -32768, 32767 if math.sin(angle) >= 0 else -32768))
+    return values
+
+
+def test_rotator_saturates():
+    assert rot((30000, 30000), twiddle(8, 1)) == (32767, 0)
+    assert rot((-30000, -30000), twiddle(8, 1)) == (-32768, 0)
+
+
+@pytest.mark.parametrize("k", [1, 37])
+def test_fft512_stays_in_16_bits_at_full_scale(k):
+    # the fundamental of a full-scale square is 4/pi above full scale, so rotators saturate
+    for re, im in fft512(quadrature_square(k)):
+        assert -32768 <= re <= 32767 and -32768 <= im <= 32767
     flat = fft512([(32767, -32768)] * FFT_POINTS)
     assert flat[0] == (32767, -32768)
     assert set(flat[1:]) == {(0, 0)}
