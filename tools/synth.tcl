@@ -21,7 +21,7 @@ read_rtl -top $top -ignore_assertions {*}$boxes {*}$env(SYNTH_FILES)
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
 file delete -force $out/stages
-synthesize -stages $out/stages
+synthesize -effort high -stages $out/stages
 write_netlist $out/$top.v
 
 report_results > $out/results.txt
