@@ -147,7 +147,8 @@ module aare_regport (
     end
   end
 
-  assign hub_req = core_state == CORE_HAND;
+  // nothing is handed over in the cycle the reset reaches this half
+  assign hub_req = core_state == CORE_HAND && rst_n;
   assign hub_we = core_we;
   assign hub_addr = core_addr;
   assign hub_wdata = core_wdata;

@@ -117,6 +117,28 @@ def main():
         expect = [log_word(record, count) for record in records] + [aclr, alarm]
         (out / f"case{number}_expect.hex").write_text("".join(f"{value:032x}\n" for value in expect))
     (out / "cases.txt").write_text(f"{cases}\n")
+    write_top(rng, out)
+
+
+def write_top(rng, out):
+    """One measurement of four paths: path 2 passes, the others fail."""
+    window, shift = 9, 4
+    limits = [0] + [rng.randrange(0, 1 << 24) for _ in range(15)]
+    entries = [(rng.randrange(1 << 12, 1 << 23), rng.randrange(16), int(rng.random() < 0.95))
+               for _ in range(512)]
+    (out / "top_mask.hex").write_text(
+        "".join(f"{(enable << 36) | (segment << 32) | limit:016x}\n" for limit, segment, enable in entries))
+    (out / "top_config.hex").write_text("".join(f"{value:08x}\n" for value in [window, shift] + limits[1:]))
+    for path in range(4):
+        quiet = path == 2
+        carrier = (1 << 63) if quiet else rng.randrange(1 << 40, 1 << 50)
+        powers = [carrier] + [rng.randrange(0, 1 << (30 if quiet else rng.choice([10, 20, 30]))) for _ in range(15)]
+        averages = [rng.randrange(0, 1 << (10 if quiet else 24)) for _ in range(1024)]
+        stream = powers + [(rng.randrange(1 << 32) << 32) | average for average in averages]
+        records, aclr, alarm = check(stream, entries, window, shift, limits)
+        (out / f"top_stream{path}.hex").write_text("".join(f"{word:016x}\n" for word in stream))
+        expect = [log_word(record, 0) for record in records] + [aclr, alarm]
+        (out / f"top_expect{path}.hex").write_text("".join(f"{value:032x}\n" for value in expect))
 
 
 if __name__ == "__main__":

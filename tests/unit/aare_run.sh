@@ -23,6 +23,6 @@ case $test in
     echo "unknown test $test" >&2
     exit 2 ;;
 esac
-verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module "$test" \
+verilator --binary --timing --timescale 1ps/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module "$test" \
   -Mdir "$out" -o sim "${files[@]}" > "$out/build.log"
 "$out/sim" +data="$data" "$@"
