@@ -31,6 +31,15 @@ case $test in
     files=(macros/fakeram_256x128.v "$macro" macros/fakeregfile_128x64.v macros/fakeregfile_64x64.v
            rtl/mem_sp_256x128.sv rtl/mem_sp_256x64.sv rtl/mem_rf_128x64.sv rtl/mem_rf_64x64.sv
            rtl/path_bist.sv tests/unit/path_bist_tb.sv) ;;
+  aclr_path_tb)
+    python3 tests/unit/aclr_path_vectors.py "$out/vectors" "$seed"
+    args=(+vectors="$out/vectors")
+    files=(rtl/aclr_pkg.sv macros/fakeram_256x128.v macros/fakeram_256x64.v macros/fakeregfile_128x64.v
+           macros/fakeregfile_64x64.v macros/ICGx1_ASAP7_75t_R.v rtl/cell_clock_gate.sv
+           rtl/mem_sp_256x128.sv rtl/mem_sp_256x64.sv rtl/mem_rf_128x64.sv rtl/mem_rf_64x64.sv
+           rtl/path_input.sv rtl/path_pfb*.sv rtl/path_fft*.sv rtl/path_power.sv
+           rtl/path_chacc*.sv rtl/path_binstat*.sv rtl/path_regs*.sv rtl/path_bist*.sv rtl/aclr_path.sv
+           tests/unit/aclr_path_tb.sv) ;;
   *)
     echo "unknown test $test" >&2
     exit 2 ;;
