@@ -1,0 +1,79 @@
+# testbench of aare_aclr in Verilator, and one run in the four-state simulator
+
+BUILD ?= build
+TB_BUILD ?= $(BUILD)/tb
+TB_THREADS ?= 4
+
+TB_RTL ?= rtl/aclr_pkg.sv \
+	rtl/cell_clock_gate.sv rtl/cell_sync.sv rtl/cell_reset_sync.sv \
+	rtl/mem_sp_256x128.sv rtl/mem_sp_256x64.sv rtl/mem_rf_128x64.sv rtl/mem_rf_64x64.sv \
+	$(sort $(wildcard rtl/path_*.sv)) rtl/aclr_path.sv \
+	$(filter-out rtl/aare_aclr.sv,$(sort $(wildcard rtl/aare_*.sv))) rtl/aare_aclr.sv \
+	$(sort $(wildcard macros/*.v))
+TB_SOURCES ?= tb/aclr_reg_port.sv tb/tb_aare_aclr.sv
+TB_INCLUDES := tb/tb_aare_aclr_tests.svh
+
+# one word a run, plusargs joined by commas
+TB_RUNS ?= test=workload test=idle test=channels test=alarm \
+	test=reset_transfer test=reset_traffic \
+	test=reset_both,seed=3,verilator+rand+reset+2,verilator+seed+3 \
+	test=reset_both,seed=8,verilator+rand+reset+2,verilator+seed+8 \
+	test=gaps test=abort test=readout test=bist
+TB_PERIOD_NS ?= 0.678
+POPPY_RUN ?= test=bist
+
+TB_BINARY := $(TB_BUILD)/obj/tb
+
+.PHONY: bench bench-build bench-poppy bench-bad
+
+$(TB_BINARY): $(TB_RTL) $(TB_SOURCES) $(TB_INCLUDES) mk/sim.mk
+	@mkdir -p $(TB_BUILD)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+		-j $(TB_THREADS) --threads 1 -Itb --top-module tb_aare_aclr \
+		-Mdir $(TB_BUILD)/obj -o tb $(TB_RTL) $(TB_SOURCES) > $(TB_BUILD)/build.log 2>&1 \
+		|| { tail -40 $(TB_BUILD)/build.log; exit 1; }
+
+bench-build: $(TB_BINARY)
+
+# every run, each judged by its last line
+bench: $(TB_BINARY)
+	@mkdir -p $(TB_BUILD)/logs
+	@failed=0; total_start=$$(date +%s.%N); \
+	for run in $(TB_RUNS); do \
+		args=$$(echo "+$$run" | sed 's/,/ +/g'); \
+		log=$(TB_BUILD)/logs/$$(echo $$run | tr '=+' '--').log; \
+		start=$$(date +%s.%N); \
+		$(TB_BINARY) $$args +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
+		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+		last=$$(tail -n 1 $$log); \
+		if [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+			printf "pass  %6.2f s  %s\n" $$seconds "$$args"; \
+		else \
+			printf "FAIL  %6.2f s  %s  (%s)\n" $$seconds "$$args" $$log; failed=1; \
+		fi; \
+		grep "^FIGURE" $$log | sed 's/^/      /'; \
+	done; \
+	echo "all runs: $$(echo "$$(date +%s.%N) - $$total_start" | bc) s"; \
+	exit $$failed
+
+# a corrupted expected value must fail the run
+bench-bad: $(TB_BINARY)
+	@rm -rf $(TB_BUILD)/bad && mkdir -p $(TB_BUILD)/bad && cp -r tests/cases/short $(TB_BUILD)/bad/
+	@awk 'NR == 3 { $$0 = substr($$0, 1, 4) sprintf("%08x", xor(strtonum("0x" substr($$0, 5, 8)), 1)) substr($$0, 13) } { print }' \
+		tests/cases/short/expect.hex > $(TB_BUILD)/bad/short/expect.hex
+	@$(TB_BINARY) +test=gaps +cases=$(TB_BUILD)/bad +period_ns=$(TB_PERIOD_NS) > $(TB_BUILD)/bad/gaps.log 2>&1; \
+	grep -E "expected|BENCH" $(TB_BUILD)/bad/gaps.log | head -8; \
+	if [ "$$(tail -n 1 $(TB_BUILD)/bad/gaps.log)" = "BENCH PASS" ]; then \
+		echo "the bench passed a corrupted expected value"; exit 1; \
+	else \
+		echo "the corrupted expected value was caught"; \
+	fi
+
+# one run in the four-state simulator, whose command line SIM_RUN comes from the tools include
+bench-poppy:
+	@mkdir -p $(TB_BUILD)/poppy
+	cd $(TB_BUILD)/poppy && $(SIM_RUN) --timescale 1ns/1ps -I$(CURDIR)/tb --top-module tb_aare_aclr \
+		$(addprefix $(CURDIR)/,$(TB_RTL) $(TB_SOURCES)) +cases=$(CURDIR)/tests/cases \
+		$$(echo "+$(POPPY_RUN)" | sed 's/,/ +/g') +period_ns=$(TB_PERIOD_NS) > run.log 2>&1; \
+	tail -n 5 $(TB_BUILD)/poppy/run.log; \
+	[ "$$(tail -n 1 $(TB_BUILD)/poppy/run.log)" = "BENCH PASS" ]

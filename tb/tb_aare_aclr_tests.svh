@@ -1,0 +1,641 @@
+// runs of tb_aare_aclr, selected by +test=NAME
+
+// full-scale noise on all paths; frame rate from two measurements
+task automatic test_workload();
+  bit seen;
+  int first_cycles;
+  int second_cycles;
+  int first_frames;
+  int second_frames;
+  int frame_cycles;
+  real from_ns;
+  real to_ns;
+  logic [31:0] data;
+
+  bring_up();
+  load_case("workload");
+  apply_setup();
+  first_frames = case_frames;
+  run_to_done(500 + random_below(512), seen);
+  if (!seen)
+    return;
+  first_cycles = done_cycle - origin_cycle;
+  from_ns = origin_time + real'(512 * case_warmup) * clk_period;
+  to_ns = origin_time + real'(512 * (case_warmup + case_frames)) * clk_period;
+  check_status(case_alarm, 1'b0, "workload");
+  check_results("workload");
+  finish_measurement("workload");
+
+  // The second measurement differs only in FRAMES, so the difference of the
+  // two times from origin to irq_done is the frame period at the accumulators.
+  second_frames = first_frames > 4 ? 4 : first_frames + 4;
+  write_reg(FRAMES, 32'(second_frames));
+  run_to_done(500 + random_below(512), seen);
+  if (!seen)
+    return;
+  second_cycles = done_cycle - origin_cycle;
+  read_reg(STATUS, data);
+  if (data[DONE] !== 1'b1 || data[GAP] !== 1'b0 || data[MISALIGN] !== 1'b0)
+    fail($sformatf("workload: second measurement ends with STATUS %h", data));
+  for (int path = 0; path < 4; path++)
+    expect_reg(path_reg(path, P_FRAMES_DONE), 32'(second_frames), 32'h0000_FFFF,
+               $sformatf("workload: path %0d FRAMES_DONE", path));
+  finish_measurement("workload, second measurement");
+
+  frame_cycles = (first_cycles - second_cycles) / (first_frames - second_frames);
+  $display("origin to irq_done: %0d cycles for %0d frames, %0d cycles for %0d frames",
+           first_cycles, first_frames, second_cycles, second_frames);
+  if ((first_cycles - second_cycles) % (first_frames - second_frames) != 0)
+    fail("origin to irq_done does not grow by a whole number of cycles a frame");
+  if (frame_cycles > 512 || frame_cycles <= 0)
+    fail($sformatf("frame period %0d cycles, above 512", frame_cycles));
+  $display("FIGURE frame_cycles %0d", frame_cycles);
+  $display("FIGURE cycles %0d", first_cycles);
+  $display("FIGURE power_from_ns %0d", int'(from_ns));
+  $display("FIGURE power_to_ns %0d", int'(to_ns));
+endtask
+
+// clocks and samples running, no measurement
+task automatic test_idle();
+  real from_ns;
+  real to_ns;
+  logic [31:0] index_before;
+  logic [31:0] data;
+
+  bring_up();
+  expect_reg(ID, 32'h4143_4C52, 32'hFFFF_FFFF, "ID");
+  wait_cycles(64);
+  from_ns = $realtime;
+  done_forbidden = 1'b1;
+  wait_cycles(4096);
+  to_ns = $realtime;
+  @(posedge clk);
+  index_before = index;
+  read_reg(SAMPLE_INDEX, data);
+  @(posedge clk);
+  if ($signed(data - index_before) < 0 || $signed(index - data) < 0)
+    fail($sformatf("SAMPLE_INDEX %0d outside %0d to %0d", data, index_before, index));
+  expect_reg(STATUS, 32'h0, STATUS_BITS, "idle STATUS");
+  expect_reg(MEAS_COUNT, 32'h0, 32'hFFFF_FFFF, "idle MEAS_COUNT");
+  done_forbidden = 1'b0;
+  $display("FIGURE idle_from_ns %0d", int'(from_ns));
+  $display("FIGURE idle_to_ns %0d", int'(to_ns));
+endtask
+
+// rectangular and shaped channels
+task automatic test_channels();
+  bring_up();
+  load_case("rect");
+  apply_setup();
+  measure("rect");
+  reset_all(reset_min);
+  wait_stream();
+  load_case("rrc");
+  apply_setup();
+  measure("rrc");
+endtask
+
+// mask and ACLR alarms, interrupt enables
+task automatic test_alarm();
+  bit seen;
+  int path;
+  logic [3:0] remaining;
+
+  bring_up();
+  load_case("alarm");
+  apply_setup();
+  run_to_done(500 + random_below(512), seen);
+  if (!seen)
+    return;
+  check_status(case_alarm, 1'b0, "alarm");
+  check_results("alarm");
+  if (case_alarm == 4'h0 || case_alarm == 4'hF)
+    fail($sformatf("alarm case flags paths %h, not a mix", case_alarm));
+
+  write_reg(IRQ_ENABLE, 32'h0000_0001);
+  wait_cycles(16);
+  if (irq_done !== 1'b1 || irq_alarm !== 4'h0)
+    fail("IRQ_ENABLE does not mask the alarm interrupts");
+  expect_reg(STATUS, {12'h0, case_alarm, 16'h0004}, 32'h000F_0004, "alarm kept under mask");
+  write_reg(IRQ_ENABLE, 32'h0000_001E);
+  wait_cycles(16);
+  if (irq_done !== 1'b0 || irq_alarm !== case_alarm)
+    fail("IRQ_ENABLE does not mask the done interrupt");
+  write_reg(IRQ_ENABLE, 32'h0000_001F);
+  path = 0;
+  while (!case_alarm[path] && path < 3)
+    path++;
+  write_reg(STATUS, 32'h1 << (16 + path));
+  wait_cycles(16);
+  remaining = case_alarm & ~(4'h1 << path);
+  if (irq_done !== 1'b1 || irq_alarm !== remaining)
+    fail($sformatf("clearing the alarm of path %0d leaves irq_alarm %h", path, irq_alarm));
+  finish_measurement("alarm");
+endtask
+
+// The transfer runs while one reset is pulsed; offset counts ctrl_clk cycles
+// from the rising edge of reg_req. Which reset: 0 rst_n, 1 ctrl_rst_n, 2 both.
+logic [31:0] frames_now = 32'd16;
+int reset_state = 0;
+
+task automatic reset_in_transfer(input int which, input bit write, input bit hold, input int offset);
+  logic [31:0] value;
+  logic [31:0] result;
+  logic [31:0] readback;
+  bit acked;
+  bit served_after;
+  bit high_at_reset;
+  bit core;
+  int steps;
+  string what;
+
+  core = which != 1;
+  what = $sformatf("%s %s, %s, reset after %0d cycles", which == 0 ? "rst_n" : which == 1 ? "ctrl_rst_n" : "both resets",
+                   write ? "write" : "read", hold ? "request held" : "request cut", offset);
+  value = {16'h0, frames_now[15:0] ^ (16'(random32()) | 16'h0001)};
+  acked = 1'b0;
+  served_after = 1'b0;
+  high_at_reset = 1'b0;
+  result = 32'h0;
+  reset_state = 0;
+  @(negedge ctrl_clk);
+  port.raise(write, FRAMES, value);
+  fork
+    begin
+      repeat (offset) @(negedge ctrl_clk);
+      #(0.2 + real'(random_below(7600)) / 1000.0);
+      if (which != 1)
+        rst_n = 1'b0;
+      if (which != 0)
+        ctrl_rst_n = 1'b0;
+      reset_state = 1;
+      #(reset_min + real'(random_below(500)) / 1000.0);
+      rst_n = 1'b1;
+      ctrl_rst_n = 1'b1;
+      reset_state = 2;
+    end
+  join_none
+
+  steps = 0;
+  forever begin
+    @(negedge ctrl_clk);
+    steps++;
+    if (steps > 600) begin
+      fail({what, ": transfer did not finish"});
+      port.drop();
+      wait (reset_state == 2);
+      break;
+    end
+    if (port.req) begin
+      if (reset_state == 1 && !high_at_reset && !acked)
+        high_at_reset = 1'b1;
+      if (reset_state == 1 && !hold) begin
+        if (port.ack === 1'b1) begin
+          acked = 1'b1;
+          result = port.rdata;
+        end
+        port.drop();
+      end else if (reset_state == 1) begin
+        // held through the reset: acknowledges now are the reset's business
+      end else if (port.ack === 1'b1) begin
+        if (reset_state == 2 && high_at_reset)
+          served_after = 1'b1;
+        else
+          acked = 1'b1;
+        result = port.rdata;
+        port.drop();
+      end
+    end else if (reset_state == 2 && port.ack === 1'b0) begin
+      break;
+    end
+  end
+  if (core)
+    core_reset_done();
+
+  // first access after the resets end, or after a pause in which a cut
+  // request must not be acknowledged
+  if (!hold && offset % 2 == 1) begin
+    wait_ctrl(12);
+    @(negedge ctrl_clk);
+  end
+  port.raise(1'b0, FRAMES, 32'h0);
+  port.finish(readback);
+
+  if (write) begin
+    if (served_after || (!core && acked)) begin
+      if (readback !== value)
+        fail($sformatf("%s: FRAMES %h, the write of %h is lost", what, readback, value));
+    end else if (core) begin
+      if (readback !== 32'd16)
+        fail($sformatf("%s: FRAMES %h, expected its reset value", what, readback));
+    end else if (readback !== value && readback !== frames_now) begin
+      fail($sformatf("%s: FRAMES %h, neither %h nor %h", what, readback, frames_now, value));
+    end
+  end else begin
+    if (served_after && result !== (core ? 32'd16 : frames_now))
+      fail($sformatf("%s: held read returns %h", what, result));
+    if (!served_after && acked && !high_at_reset && result !== frames_now)
+      fail($sformatf("%s: read returns %h, expected %h", what, result, frames_now));
+    if (readback !== (core ? 32'd16 : frames_now))
+      fail($sformatf("%s: FRAMES %h after the reset", what, readback));
+  end
+  if (write && hold && high_at_reset && !served_after)
+    fail({what, ": held request not served after the reset"});
+  frames_now = readback;
+endtask
+
+task automatic register_access_checks();
+  logic [31:0] data;
+  // field widths
+  write_reg(FRAMES, 32'hFFFF_FFFF);
+  expect_reg(FRAMES, 32'h0000_FFFF, 32'hFFFF_FFFF, "FRAMES width");
+  write_reg(WARMUP, 32'hFFFF_FFFF);
+  expect_reg(WARMUP, 32'h0000_00FF, 32'hFFFF_FFFF, "WARMUP width");
+  write_reg(START_AT, 32'hA5C3_0F96);
+  expect_reg(START_AT, 32'hA5C3_0F96, 32'hFFFF_FFFF, "START_AT");
+  write_reg(MASK_CONFIG, 32'hFFFF_FFFF);
+  expect_reg(MASK_CONFIG, 32'h0000_1F7F, 32'hFFFF_FFFF, "MASK_CONFIG width");
+  write_reg(ACLR_LIMIT + 16'd7, 32'hFFFF_FFFF);
+  expect_reg(ACLR_LIMIT + 16'd7, 32'h00FF_FFFF, 32'hFFFF_FFFF, "ACLR_LIMIT_7 width");
+  write_reg(MASK_FILL_LIMIT, 32'h8765_4321);
+  expect_reg(MASK_FILL_LIMIT, 32'h8765_4321, 32'hFFFF_FFFF, "MASK_FILL_LIMIT");
+  write_reg(IRQ_ENABLE, 32'hFFFF_FFE0);
+  expect_reg(IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, "IRQ_ENABLE width");
+  write_reg(IRQ_ENABLE, 32'h0000_001F);
+  // read-only and unlisted addresses
+  write_reg(ID, 32'h0);
+  expect_reg(ID, 32'h4143_4C52, 32'hFFFF_FFFF, "ID after a write");
+  write_reg(MEAS_COUNT, 32'h1234);
+  expect_reg(MEAS_COUNT, 32'h0, 32'hFFFF_FFFF, "MEAS_COUNT after a write");
+  write_reg(16'h0031, 32'hFFFF_FFFF);
+  expect_reg(16'h0031, 32'h0, 32'hFFFF_FFFF, "unlisted address after a write");
+  // partitions, one by one and through the broadcast window
+  write_reg(path_reg(1, P_SHAPE + 16'd9), 32'hFFFF_FFFF);
+  expect_reg(path_reg(1, P_SHAPE + 16'd9), 32'h0000_FFFF, 32'hFFFF_FFFF, "path 1 SHAPE_9 width");
+  write_reg(path_reg(3, P_CHANNEL + 16'd5), 32'hFFFF_FFFF);
+  expect_reg(path_reg(3, P_CHANNEL + 16'd5), 32'h801F_FFFF, 32'hFFFF_FFFF, "path 3 CHANNEL_5 width");
+  expect_reg(path_reg(2, P_CHANNEL + 16'd5), 32'h0, 32'hFFFF_FFFF, "path 2 CHANNEL_5 untouched");
+  write_reg(BROADCAST + P_VIDEO, 32'hFFFF_FFF5);
+  for (int path = 0; path < 4; path++)
+    expect_reg(path_reg(path, P_VIDEO), 32'h5, 32'hFFFF_FFFF, $sformatf("path %0d VIDEO after broadcast", path));
+  write_reg(path_reg(2, P_VIDEO), 32'h9);
+  expect_reg(path_reg(2, P_VIDEO), 32'h9, 32'hFFFF_FFFF, "path 2 VIDEO");
+  expect_reg(path_reg(1, P_VIDEO), 32'h5, 32'hFFFF_FFFF, "path 1 VIDEO after a write to path 2");
+  // coefficient and mask memories, read back after a write
+  write_reg(COEF + 16'd4097, 32'h0000_8001);
+  write_reg(COEF + 16'd4096, 32'h0000_7FFE);
+  expect_reg(COEF + 16'd4097, 32'h0000_8001, 32'h0000_FFFF, "COEF_4097");
+  expect_reg(COEF + 16'd4096, 32'h0000_7FFE, 32'h0000_FFFF, "COEF_4096");
+  write_reg(MASK_LIMIT + 16'd1022, 32'hC001_D00D);
+  write_reg(MASK_LIMIT + 16'd1023, 32'h0000_001B);
+  expect_reg(MASK_LIMIT + 16'd1022, 32'hC001_D00D, 32'hFFFF_FFFF, "MASK_LIMIT_511");
+  expect_reg(MASK_LIMIT + 16'd1023, 32'h0000_001B, 32'h0000_001F, "MASK_SEG_511");
+  read_reg(STATUS, data);
+  if (data[REFUSED] !== 1'b0)
+    fail("REFUSED set by idle accesses");
+endtask
+
+// both resets alone, in each ctrl_clk cycle of a transfer
+task automatic test_reset_transfer();
+  int length;
+  int steps;
+  bit timed_out;
+
+  bring_up();
+  check_reset_values();
+  register_access_checks();
+  pulse_reset(1'b1, 1'b0, reset_min);
+  core_reset_done();
+  frames_now = 32'd16;
+
+  // length of one transfer in ctrl_clk cycles, ack low included
+  @(negedge ctrl_clk);
+  port.raise(1'b0, ID, 32'h0);
+  length = 0;
+  while (port.ack !== 1'b1 && length < 100) begin
+    @(negedge ctrl_clk);
+    length++;
+  end
+  port.drop();
+  while (port.ack !== 1'b0 && length < 100) begin
+    @(negedge ctrl_clk);
+    length++;
+  end
+  $display("a read takes %0d ctrl_clk cycles", length);
+
+  for (int which = 0; which < 2; which++)
+    for (int write = 1; write >= 0; write--)
+      for (int hold = 0; hold < 2; hold++)
+        for (int offset = 0; offset <= length + 1; offset++)
+          reset_in_transfer(which, write[0], hold[0], offset);
+  pulse_reset(1'b1, 1'b0, reset_min);
+  core_reset_done();
+  check_reset_values();
+endtask
+
+// resets while samples stream and a measurement runs
+task automatic test_reset_traffic();
+  bit seen;
+  bit checking_seen;
+  logic [31:0] data;
+  int limit;
+
+  bring_up();
+  load_case("short");
+  apply_setup();
+
+  // ctrl_rst_n in the run and in the check: the measurement goes on
+  schedule_start(500 + random_below(512), 1'b1);
+  wait_index(origin + 32'(stim_count / 2) + 32'(random_below(256)));
+  pulse_reset(1'b0, 1'b1, reset_min + 1.0);
+  checking_seen = 1'b0;
+  for (int poll = 0; poll < 200 && !checking_seen; poll++) begin
+    read_reg(STATUS, data);
+    if (data[CHECKING] === 1'b1)
+      checking_seen = 1'b1;
+    if (data[DONE] === 1'b1)
+      break;
+  end
+  if (!checking_seen)
+    fail("STATUS.CHECKING never seen");
+  pulse_reset(1'b0, 1'b1, reset_min);
+  wait_done(40000, seen);
+  if (seen) begin
+    check_status(case_alarm, 1'b0, "ctrl_rst_n in run and check");
+    check_results("ctrl_rst_n in run and check");
+  end
+  finish_measurement("ctrl_rst_n in run and check");
+
+  // rst_n in the run: no irq_done, every register back to reset
+  schedule_start(500 + random_below(512), 1'b1);
+  wait_index(origin + 32'(512 + random_below(stim_count)));
+  done_forbidden = 1'b1;
+  pulse_reset(1'b1, 1'b0, reset_min + 0.5);
+  core_reset_done();
+  wait_cycles(stim_count + 6000);
+  done_forbidden = 1'b0;
+  check_reset_values();
+
+  wait_stream();
+  apply_setup();
+  measure("after rst_n in a run");
+endtask
+
+// both resets at the minimum length, from random flip-flop and memory contents
+task automatic test_reset_both();
+  wait (options_ready);
+  port.checking = 1'b1;
+  #(reset_min);
+  rst_n = 1'b1;
+  ctrl_rst_n = 1'b1;
+  core_reset_done();
+
+  // first access right after the reset
+  @(negedge ctrl_clk);
+  port.raise(1'b0, ID, 32'h0);
+  begin
+    logic [31:0] data;
+    port.finish(data);
+    if (data !== 32'h4143_4C52)
+      fail($sformatf("first read after the reset returns %h", data));
+  end
+  check_reset_values();
+  wait_stream();
+
+  // both again in a write, then a full measurement
+  frames_now = 32'd16;
+  reset_in_transfer(2, 1'b1, bit'(random_below(2)), random_below(8));
+  reset_in_transfer(2, 1'b0, 1'b1, random_below(8));
+  wait_stream();
+  load_case("short");
+  apply_setup();
+  measure("after a random start");
+endtask
+
+// origins apart by other than whole frames, clamped FRAMES and WARMUP, restarted index
+task automatic test_gaps();
+  logic [31:0] last;
+  logic [31:0] next;
+  bit seen;
+
+  bring_up();
+  load_case("short");
+  apply_setup();
+  measure("first origin");
+
+  last = origin;
+  if (case_frames == 1)
+    write_reg(FRAMES, 32'h0);
+  if (case_warmup == 4)
+    write_reg(WARMUP, 32'h2);
+  @(posedge clk);
+  next = index + 32'd500;
+  next = next + ((32'd173 - ((next - last) % 32'd512)) % 32'd512);
+  schedule_at(next, 1'b1);
+  wait_done(stim_count + 40000, seen);
+  if (seen) begin
+    check_status(case_alarm, 1'b0, "origin 173 samples off");
+    check_results("origin 173 samples off");
+  end
+  finish_measurement("origin 173 samples off");
+
+  gap_cycles = 3;
+  wait_cycles(8);
+  wait_stream();
+  schedule_start(300 + random_below(1000), 1'b1);
+  wait_done(stim_count + 40000, seen);
+  if (seen) begin
+    check_status(case_alarm, 1'b0, "after a ddc_valid gap");
+    check_results("after a ddc_valid gap");
+  end
+  finish_measurement("after a ddc_valid gap");
+endtask
+
+// aborts by a ddc_valid gap and by CONTROL.ABORT, then a clean measurement
+task automatic test_abort();
+  logic [31:0] count;
+  logic [31:0] data;
+  logic [31:0] log_before [0:15];
+  logic [31:0] start_index;
+  logic [15:0] address;
+  int offsets [0:3];
+  bit seen;
+
+  bring_up();
+  load_case("short");
+  apply_setup();
+
+  // ddc_valid low in frame 3
+  read_reg(MEAS_COUNT, count);
+  for (int i = 0; i < 16; i++) begin
+    address = LOG + 16'(256 * ((count + 1) % 8)) + 16'(64 * (i / 4)) + 16'(i % 4);
+    read_reg(address, log_before[i]);
+  end
+  schedule_start(500 + random_below(512), 1'b1);
+  wait_index(origin + 32'd1700);
+  gap_cycles = 1;
+  wait_done(stim_count + 30000, seen);
+  if (seen)
+    check_status(4'h0, 1'b1, "ddc_valid gap");
+  for (int i = 0; i < 16; i++) begin
+    address = LOG + 16'(256 * ((count + 1) % 8)) + 16'(64 * (i / 4)) + 16'(i % 4);
+    read_reg(address, data);
+    if (data !== log_before[i])
+      fail($sformatf("ddc_valid gap: log 0x%04h changed from %h to %h", address, log_before[i], data));
+  end
+  expect_reg(MEAS_COUNT, count + 1, 32'hFFFF_FFFF, "MEAS_COUNT after an abort");
+  finish_measurement("ddc_valid gap");
+  wait_stream();
+
+  // CONTROL.ABORT at several phases of the run
+  offsets[0] = 40 + random_below(200);
+  offsets[1] = 512 + 300 + random_below(200);
+  offsets[2] = 512 * case_warmup + random_below(64);
+  offsets[3] = stim_count - 1 - random_below(64);
+  for (int i = 0; i < 4; i++) begin
+    schedule_start(500 + random_below(512), 1'b1);
+    wait_index(origin + 32'(offsets[i]) - 32'd40);
+    write_reg(CONTROL, ABORT);
+    wait_done(40000, seen);
+    if (seen)
+      check_status(4'h0, 1'b0, $sformatf("ABORT near sample %0d of the run", offsets[i]));
+    finish_measurement("ABORT");
+  end
+
+  // immediate start, aborted: its origin lies ahead of the START
+  @(posedge clk);
+  start_index = index;
+  write_reg(CONTROL, START);
+  meas_count++;
+  read_reg(ORIGIN, data);
+  if ($signed(data - start_index) < 0 || $signed(data - start_index) > 100000)
+    fail($sformatf("immediate start: ORIGIN %0d, START written at index %0d", data, start_index));
+  expect_reg(STATUS, 32'h1, 32'h1, "immediate start running");
+  write_reg(CONTROL, ABORT);
+  wait_done(40000, seen);
+  if (seen)
+    check_status(4'h0, 1'b0, "immediate start aborted");
+  write_reg(CONTROL, ABORT);
+  expect_reg(STATUS, 32'h4, 32'h0000_002F, "ABORT with nothing running");
+  finish_measurement("immediate start");
+
+  measure("after aborts");
+endtask
+
+// busy answers during a run and during BIST, results after irq_done
+task automatic test_readout();
+  logic [31:0] coef;
+  logic [31:0] mask_limit;
+  logic [31:0] channel;
+  logic [31:0] data;
+  logic [31:0] index_before;
+  logic [15:0] coef_address;
+  logic [15:0] mask_address;
+  int channel_number;
+  bit seen;
+
+  bring_up();
+  load_case("short");
+  apply_setup();
+  coef_address = COEF + 16'(random_below(5120));
+  mask_address = MASK_LIMIT + 16'(2 * random_below(512));
+  channel_number = random_below(16);
+  read_reg(coef_address, coef);
+  read_reg(mask_address, mask_limit);
+  read_reg(path_reg(1, P_CHANNEL + 16'(channel_number)), channel);
+
+  schedule_start(500 + random_below(512), 1'b1);
+  wait_index(origin + 32'd64);
+  expect_reg(STATUS, 32'h1, 32'h0000_0043, "STATUS in a run");
+  expect_reg(path_reg(0, P_STATUS), 32'h1, 32'h1, "path 0 BUSY in a run");
+  expect_reg(path_reg(2, P_AVERAGE + 16'd2 * 16'd700), 32'hFFFF_FFFF, 32'hFFFF_FFFF, "AVERAGE in a run");
+  expect_reg(path_reg(3, P_AVERAGE + 16'd1), 32'hFFFF_FFFF, 32'hFFFF_FFFF, "PEAK in a run");
+  expect_reg(path_reg(2, P_STATUS), 32'h8, 32'h8, "path 2 REFUSED after a bin read");
+  expect_reg(path_reg(1, P_STATUS), 32'h0, 32'h8, "path 1 REFUSED untouched");
+  expect_reg(coef_address, 32'hFFFF_FFFF, 32'hFFFF_FFFF, "COEF in a run");
+  expect_reg(STATUS, 32'h20, 32'h20, "REFUSED after a COEF read");
+  write_reg(STATUS, 32'h20);
+  expect_reg(STATUS, 32'h0, 32'h20, "REFUSED cleared");
+  write_reg(coef_address, ~coef);
+  write_reg(mask_address, ~mask_limit);
+  write_reg(COEF_FILL, 32'h0008_1234);
+  expect_reg(LOG + 16'd5, 32'hFFFF_FFFF, 32'hFFFF_FFFF, "LOG in a run");
+  write_reg(path_reg(1, P_CHANNEL + 16'(channel_number)), ~channel);
+  write_reg(BROADCAST + P_SHAPE + 16'd7, 32'h1111);
+  write_reg(CONTROL, BIST_START);
+  write_reg(BROADCAST + P_CONTROL, 32'h1);
+  write_reg(CONTROL, START | SCHEDULED);
+  @(posedge clk);
+  index_before = index;
+  read_reg(SAMPLE_INDEX, data);
+  @(posedge clk);
+  if ($signed(data - index_before) < 0 || $signed(index - data) < 0)
+    fail($sformatf("SAMPLE_INDEX %0d outside %0d to %0d", data, index_before, index));
+  write_reg(FRAMES, 32'd9);
+  expect_reg(FRAMES, 32'd9, 32'hFFFF_FFFF, "FRAMES written in a run");
+  expect_reg(STATUS, 32'h20, 32'h0000_0060, "STATUS after refused requests");
+  for (int path = 0; path < 4; path++)
+    expect_reg(path_reg(path, P_STATUS), 32'h8, 32'h38, $sformatf("path %0d after refused requests", path));
+  write_reg(path_reg(1, P_VIDEO), 32'h3);
+
+  wait_done(stim_count + 40000, seen);
+  if (seen) begin
+    check_status(case_alarm, 1'b0, "refused requests in a run");
+    check_results("refused requests in a run");
+  end
+  expect_reg(coef_address, coef, 32'hFFFF_FFFF, "COEF after a refused write");
+  expect_reg(mask_address, mask_limit, 32'hFFFF_FFFF, "MASK_LIMIT after a refused write");
+  expect_reg(path_reg(1, P_CHANNEL + 16'(channel_number)), channel, 32'hFFFF_FFFF, "CHANNEL after a refused write");
+  expect_reg(path_reg(2, P_SHAPE + 16'd7), setup_value(2, P_SHAPE + 16'd7, 32'h0), 32'hFFFF_FFFF,
+             "SHAPE_7 after a refused broadcast write");
+  expect_reg(MEAS_COUNT, 32'(meas_count), 32'hFFFF_FFFF, "MEAS_COUNT after a refused START");
+  finish_measurement("refused requests in a run");
+  for (int path = 0; path < 4; path++)
+    expect_reg(path_reg(path, P_STATUS), 32'h0, 32'h3C, $sformatf("path %0d STATUS cleared", path));
+
+  // START, COEF read and a second BIST_START while the top BIST runs
+  write_reg(CONTROL, BIST_START);
+  write_reg(CONTROL, START);
+  expect_reg(COEF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, "COEF in BIST");
+  write_reg(CONTROL, BIST_START);
+  expect_reg(STATUS, 32'h60, 32'h0000_0065, "STATUS in BIST after refused requests");
+  expect_reg(MEAS_COUNT, 32'(meas_count), 32'hFFFF_FFFF, "MEAS_COUNT after a START in BIST");
+  wait_status_clear(BIST_BUSY, 200, "BIST_BUSY");
+  expect_reg(STATUS, 32'h80, 32'h0000_0187, "STATUS after the top BIST");
+  if (irq_done !== 1'b0)
+    fail("irq_done after a refused START");
+endtask
+
+// memory test of all 60 macros, then a measurement on the rewritten memories
+task automatic test_bist();
+  logic [31:0] data;
+
+  bring_up();
+  write_reg(CONTROL, BIST_START);
+  expect_reg(STATUS, 32'h40, 32'h40, "BIST_BUSY in the top BIST");
+  wait_status_clear(BIST_BUSY, 200, "BIST_BUSY in the top BIST");
+  expect_reg(STATUS, 32'h80, 32'h0000_01C0, "top BIST result");
+  expect_reg(BIST_RESULT, 32'h0, 32'hFFFF_FFFF, "top BIST_RESULT");
+  write_reg(STATUS, 32'h80);
+  expect_reg(STATUS, 32'h0, 32'h0000_01C0, "BIST_DONE cleared");
+
+  write_reg(BROADCAST + P_CONTROL, 32'h1);
+  expect_reg(STATUS, 32'h40, 32'h40, "BIST_BUSY in the partition BIST");
+  expect_reg(path_reg(3, P_STATUS), 32'h1, 32'h1, "path 3 BUSY in its BIST");
+  expect_reg(path_reg(1, P_AVERAGE + 16'd3), 32'hFFFF_FFFF, 32'hFFFF_FFFF, "PEAK in the partition BIST");
+  write_reg(path_reg(0, P_CONTROL), 32'h1);
+  wait_status_clear(BIST_BUSY, 200, "BIST_BUSY in the partition BIST");
+  expect_reg(STATUS, 32'h80, 32'h0000_01C0, "partition BIST result at the top");
+  for (int path = 0; path < 4; path++) begin
+    expect_reg(path_reg(path, P_STATUS), path == 0 || path == 1 ? 32'h18 : 32'h10, 32'h3F,
+               $sformatf("path %0d BIST status", path));
+    expect_reg(path_reg(path, P_BIST_RESULT), 32'h0, 32'hFFFF_FFFF, $sformatf("path %0d BIST_RESULT", path));
+  end
+  clear_status();
+  expect_reg(STATUS, 32'h0, STATUS_BITS, "STATUS cleared after BIST");
+
+  wait_stream();
+  load_case("short");
+  apply_setup();
+  measure("after BIST");
+endtask
