@@ -19,6 +19,7 @@ synth_run = $(GATESYN) --run-record $(SYNTH_OUT)/synth.run.json $(SYNTH_SCRIPT) 
 # equivalence: reference of the rtl, job file, proof
 # $(1) top, also the level's folder below $(2), the synthesis folder; $(3) rtl files,
 # $(4) libraries, $(5) black boxes, $(6) clocks, $(7) wall-clock budget in seconds
+# a list option takes every word up to the next flag, so each list ends on one
 equiv_reference = $(GATESYN) ref --top $(1) $(addprefix --lib ,$(4)) $(addprefix --blackbox ,$(5)) \
 	--ignore-assertions --threads $(TOOL_THREADS) --findings $(2)/$(1)/ref.found -o $(2)/$(1)/ref.v $(3) \
 	>$(2)/$(1)/ref.log 2>&1 || { tail -n 30 $(2)/$(1)/ref.log; exit 1; }
