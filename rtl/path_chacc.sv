@@ -32,12 +32,9 @@ module path_chacc (
   logic                          last_a;
 
   logic [1:0][CHANNELS-1:0][15:0] weight;
-  logic [1:0][CHANNELS-1:0][5:0][4:0] digit;
-  logic [1:0][CHANNELS-1:0][5:0]  negative_b;
-  logic [1:0][CHANNELS-1:0][5:0]  times_one_b;
-  logic [1:0][CHANNELS-1:0][5:0]  times_two_b;
-  logic [1:0][CHANNELS-1:0][5:0]  times_three_b;
-  logic [1:0][CHANNELS-1:0][5:0]  times_four_b;
+  logic [1:0][CHANNELS-1:0][7:0]  times_one_b;
+  logic [1:0][CHANNELS-1:0][7:0]  times_two_b;
+  logic [1:0][CHANNELS-1:0][7:0]  times_three_b;
   logic [1:0][31:0]               power_b;
   logic [1:0][33:0]               triple_b;
   logic                           valid_b;
@@ -47,22 +44,12 @@ module path_chacc (
   logic                           valid_d;
   logic                           last_d;
 
-  logic [1:0][CHANNELS-1:0][32:0] term;
-
-  // {negative, 4P, 3P, 2P, P} of one radix-8 digit {b3, b2, b1, b0} = -4 b3 + 2 b2 + b1 + b0
-  function automatic logic [4:0] booth_digit(input logic [3:0] bits);
-    case (bits)
-      4'b0001, 4'b0010: booth_digit = 5'b00001;
-      4'b0011, 4'b0100: booth_digit = 5'b00010;
-      4'b0101, 4'b0110: booth_digit = 5'b00100;
-      4'b0111:          booth_digit = 5'b01000;
-      4'b1000:          booth_digit = 5'b11000;
-      4'b1001, 4'b1010: booth_digit = 5'b10100;
-      4'b1011, 4'b1100: booth_digit = 5'b10010;
-      4'b1101, 4'b1110: booth_digit = 5'b10001;
-      default:          booth_digit = 5'b00000;
-    endcase
-  endfunction
+  logic [1:0][CHANNELS-1:0][47:0] sum_c;
+  logic [1:0][CHANNELS-1:0][47:6] carry_c;
+  logic [CHANNELS-1:0][33:0]      pair_sum;
+  logic [CHANNELS-1:0][33:0]      pair_carry;
+  logic [CHANNELS-1:0][33:0]      pair_sum_d;
+  logic [CHANNELS-1:0][33:0]      pair_carry_d;
 
   // channel fields
   always_comb begin
@@ -115,27 +102,13 @@ module path_chacc (
     end
   end
 
-  always_comb begin
-    for (int l = 0; l < 2; l++) begin
-      for (int j = 0; j < CHANNELS; j++) begin
-        logic [18:0] bits;
-        bits = {2'b00, weight[l][j], 1'b0};
-        for (int i = 0; i < 6; i++) begin
-          digit[l][j][i] = booth_digit(bits[3*i +: 4]);
-        end
-      end
-    end
-  end
-
   always_ff @(posedge clk) begin
     for (int l = 0; l < 2; l++) begin
       for (int j = 0; j < CHANNELS; j++) begin
-        for (int i = 0; i < 6; i++) begin
-          negative_b[l][j][i] <= digit[l][j][i][4];
-          times_four_b[l][j][i] <= digit[l][j][i][3];
-          times_three_b[l][j][i] <= digit[l][j][i][2];
-          times_two_b[l][j][i] <= digit[l][j][i][1];
-          times_one_b[l][j][i] <= digit[l][j][i][0];
+        for (int i = 0; i < 8; i++) begin
+          times_one_b[l][j][i] <= weight[l][j][2*i +: 2] == 2'd1;
+          times_two_b[l][j][i] <= weight[l][j][2*i +: 2] == 2'd2;
+          times_three_b[l][j][i] <= weight[l][j][2*i +: 2] == 2'd3;
         end
       end
       power_b[l] <= power_a[l];
@@ -143,21 +116,49 @@ module path_chacc (
     end
   end
 
-  // stages c and d: (P * weight) >> 15
+  // stage c: P * weight in carry-save form
   for (genvar l = 0; l < 2; l++) begin : g_lane
     for (genvar j = 0; j < CHANNELS; j++) begin : g_channel
       path_chacc_product u_product (
         .clk         (clk),
         .power       (power_b[l]),
         .power_triple(triple_b[l]),
-        .negative    (negative_b[l][j]),
         .times_one   (times_one_b[l][j]),
         .times_two   (times_two_b[l][j]),
         .times_three (times_three_b[l][j]),
-        .times_four  (times_four_b[l][j]),
-        .term        (term[l][j])
+        .sum         (sum_c[l][j]),
+        .carry       (carry_c[l][j])
       );
     end
+  end
+
+  // stage d: both terms (P * weight) >> 15 of a channel, still in carry-save form. the
+  // carry out of the low 15 bits of each product enters a free low bit of a carry row
+  always_comb begin
+    for (int j = 0; j < CHANNELS; j++) begin
+      logic [1:0]  low_carry;
+      logic [33:0] high [4];
+      logic [33:0] first_sum;
+      logic [33:0] first_carry;
+      logic [32:0] first_majority;
+      logic [32:0] second_majority;
+      for (int l = 0; l < 2; l++) begin
+        low_carry[l] = 1'((16'(sum_c[l][j][14:0]) + 16'({carry_c[l][j][14:6], 6'b0})) >> 15);
+        high[2*l] = 34'(sum_c[l][j][47:15]);
+        high[2*l+1] = 34'(carry_c[l][j][47:15]);
+      end
+      first_sum = high[0] ^ high[1] ^ high[2];
+      first_majority = 33'((high[0] & high[1]) | (high[0] & high[2]) | (high[1] & high[2]));
+      first_carry = {first_majority, low_carry[0]};
+      pair_sum[j] = first_sum ^ first_carry ^ high[3];
+      second_majority = 33'((first_sum & first_carry) | (first_sum & high[3]) | (first_carry & high[3]));
+      pair_carry[j] = {second_majority, low_carry[1]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pair_sum_d <= pair_sum;
+    pair_carry_d <= pair_carry;
   end
 
   // valid and last marks beside the data
@@ -189,7 +190,7 @@ module path_chacc (
       if (clear) begin
         power[j] <= '0;
       end else if (valid_d) begin
-        power[j] <= power[j] + 64'(term[0][j]) + 64'(term[1][j]);
+        power[j] <= power[j] + 64'(pair_sum_d[j]) + 64'(pair_carry_d[j]);
       end
     end
   end
