@@ -77,19 +77,19 @@ equiv-top: $(TOP_NETLIST)
 early: early-path early-top
 
 early-path: $(PATH_NETLIST)
-	signoff run signoff/aclr_path.toml --early $(PATH_NETLIST)
+	signoff run signoff/aclr_path.toml -j $(TOOL_THREADS) --early $(PATH_NETLIST) --out $(SYNTH_DIR)/aclr_path/early
 
 early-top: $(TOP_NETLIST)
-	signoff run signoff/aare_aclr.toml --early $(TOP_NETLIST)
+	signoff run signoff/aare_aclr.toml -j $(TOOL_THREADS) --early $(TOP_NETLIST) --out $(SYNTH_DIR)/aare_aclr/early
 
 # design and testbench at both levels
 bench-signoff: bench-signoff-path bench-signoff-top
 
 bench-signoff-path:
-	signoff run signoff/aclr_path.toml --only lock,design,bench --out $(SIGNOFF_CI_DIR)/aclr_path
+	signoff run signoff/aclr_path.toml -j $(TOOL_THREADS) --only lock,design,bench --out $(SIGNOFF_CI_DIR)/aclr_path
 
 bench-signoff-top:
-	signoff run signoff/aare_aclr.toml --only lock,design,bench --out $(SIGNOFF_CI_DIR)/aare_aclr
+	signoff run signoff/aare_aclr.toml -j $(TOOL_THREADS) --only lock,design,bench --out $(SIGNOFF_CI_DIR)/aare_aclr
 
 # continuous integration: each stage adds its own targets here
 ci: bench-signoff synth equiv early

@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/synth/aare_aclr/aare_aclr.v"
-def = "build/flow/aare_aclr/final.def"
-gds = "build/flow/aare_aclr/final.gds"
+def = "build/pnr/aare_aclr/results/asap7/aare_aclr/base/6_final.def"
+gds = "build/pnr/aare_aclr/results/asap7/aare_aclr/base/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -3,8 +3,8 @@ design = "designs/aclr_path.json"
 
 [files]
 synth = "build/synth/aclr_path/aclr_path.v"
-def = "build/flow/aclr_path/final.def"
-gds = "build/flow/aclr_path/final.gds"
+def = "build/pnr/aclr_path/results/asap7/aclr_path/base/6_final.def"
+gds = "build/pnr/aclr_path/results/asap7/aclr_path/base/6_final.gds"
 
 [[mode]]
 name = "func"
