@@ -8,6 +8,13 @@ read_liberty {*}$env(SYNTH_LIBS)
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 set_thread_count $env(SYNTH_THREADS)
 
+# wires of the process for the estimate of the layout, which gets 5% of late derate on top of
+# the constraints' own so the placed design keeps some of the margin
+set platform $env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef {*}[glob $platform/lef/asap7sc7p5t_28_*_1x_220121a.lef]
+flow_source $platform/setRC.tcl
+set_layout_estimate -figures {derate 0.05}
+
 # registers pair by name with the rtl and hold its polarity, so the layout can be proved against it
 set_design_rules -same_polarity
 set_register_policy keep
