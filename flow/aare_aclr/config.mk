@@ -1,0 +1,61 @@
+export DESIGN_NAME     = aare_aclr
+export DESIGN_NICKNAME = aare_aclr
+export PLATFORM        = asap7
+
+export FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/aare_aclr/aare_aclr.v
+export VERILOG_FILES       ?= $(SYNTH_NETLIST_FILES)
+export SDC_FILE            ?= $(PROJECT_DIR)/constraints/aare_aclr/func.sdc
+export FLOW_SDC_FILE       := $(SDC_FILE)
+
+# libraries, with the partition's abstract from its own run
+PATH_VIEWS ?= $(PROJECT_DIR)/build/pnr/aclr_path/results/asap7/aclr_path/base
+export ASAP7_USE_VT ?= RVT LVT SLVT
+export CORNER        = WC
+export CORNERS       = slow fast
+MACRO_MASTERS        = fakeram_256x128 fakeram_256x64
+export ADDITIONAL_LEFS = $(foreach m,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(m).lef) $(PATH_VIEWS)/aclr_path.lef
+export ADDITIONAL_LIBS = $(foreach m,$(MACRO_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PATH_VIEWS)/aclr_path_slow.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PATH_VIEWS)/aclr_path_fast.lib
+export GDS_ALLOW_EMPTY = fake.*|aclr_path
+
+# floorplan
+include $(FLOW_DIR)/sizes.mk
+export TOP_CHANNEL TOP_SPINE
+export DIE_AREA  := 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
+export CORE_AREA := $(TOP_MARGIN) $(TOP_MARGIN) \
+  $(shell echo "$(TOP_WIDTH) - $(TOP_MARGIN)" | bc) $(shell echo "$(TOP_HEIGHT) - $(TOP_MARGIN)" | bc)
+export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/aare_aclr/floorplan.tcl
+export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/aare_aclr/macros.tcl
+export MACRO_PLACE_HALO     = 2 2
+export MACRO_ROWS_HALO_X    = 2
+export MACRO_ROWS_HALO_Y    = 2
+export TAPCELL_TCL          = $(FLOW_DIR)/scripts/tapcell.tcl
+export PDN_TCL              = $(FLOW_DIR)/aare_aclr/pdn.tcl
+export BUMP_PITCH           = 50.0
+export IO_PLACER_H          = M4
+export IO_PLACER_V          = M5
+
+# scan: the top's own chains follow the partitions' on the scan ports
+export SCAN_CHAINS      = 16
+export SCAN_CHAIN_MAX   = 500
+export SCAN_CHAIN_BASE  = 160
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/drop_partial_blockages.tcl
+
+# placement
+export PLACE_DENSITY      ?= 0.55
+export GPL_TIMING_DRIVEN   = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export DONT_BUFFER_PORTS   = 0
+
+# routing
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+export SKIP_REPORT_METRICS ?= 1

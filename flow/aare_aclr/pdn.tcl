@@ -1,0 +1,49 @@
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# bumps on a checkerboard centred on the die
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set pitch $::env(BUMP_PITCH)
+set die_w [ord::dbu_to_microns [$die xMax]]
+set die_h [ord::dbu_to_microns [$die yMax]]
+set columns [expr { int(($die_w - 20.0) / $pitch) + 1 }]
+set rows [expr { int(($die_h - 20.0) / $pitch) + 1 }]
+set bump_x [expr { ($die_w - ($columns - 1) * $pitch) / 2 }]
+set bump_y [expr { ($die_h - ($rows - 1) * $pitch) / 2 }]
+utl::info FLW 941 "Bumps: $columns columns from x $bump_x, $rows rows from y $bump_y, pitch $pitch."
+
+# M9 and M8 straps in VDD and VSS pairs under every bump column and row, 5 um apart
+set strap 1.6
+set gap 3.4
+set core_x [ord::dbu_to_microns [$core xMin]]
+set core_y [ord::dbu_to_microns [$core yMin]]
+set offset_x [expr { fmod($bump_x - $core_x - ($strap + $gap) / 2 - $strap / 2 + $pitch, $pitch) }]
+set offset_y [expr { fmod($bump_y - $core_y - ($strap + $gap) / 2 - $strap / 2 + $pitch, $pitch) }]
+
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width $strap -spacing $gap -pitch $pitch -offset $offset_y
+add_pdn_stripe -grid core -layer M9 -width $strap -spacing $gap -pitch $pitch -offset $offset_x
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# partitions: the M7 straps land on their M6 pins
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells aclr_path
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+
+# memories: the M5 straps land on their M4 supply pins
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram_256x64} \
+  -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid memories -layers {M4 M5}

@@ -1,0 +1,17 @@
+source $::env(FLOW_DIR)/scripts/scan.tcl
+
+# Chains follow the cells' places, so a first placement comes before the stitch;
+# the flow skips its own when every pin is already fixed.
+set unplaced 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if { ![$inst isPlaced] } {
+    incr unplaced
+  }
+}
+if { $unplaced > 0 } {
+  global_placement -density [place_density_with_lb_addon] \
+    -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
+    -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
+}
+
+scan_stitch_chains $::env(SCAN_CHAINS) $::env(SCAN_CHAIN_MAX) $::env(SCAN_CHAIN_BASE)
