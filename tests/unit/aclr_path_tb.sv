@@ -45,6 +45,7 @@ module aclr_path_tb;
   int           stream_start;
   int           check_time;
   logic [31:0]  data;
+  int           last_wait;
 
   aclr_path dut (.*);
 
@@ -94,6 +95,7 @@ module aclr_path_tb;
       wait_cycles++;
     end
     if (!bus_ack) fail($sformatf("no acknowledge for %h", addr));
+    last_wait = wait_cycles + 1;
     rdata = bus_rdata;
     cycle();
   endtask
@@ -164,6 +166,7 @@ module aclr_path_tb;
     stat_edges = 0;
     bist_edges = 0;
     expect_read(12'h000, 32'h50415448);
+    $display("register read acknowledged %0d cycles after the request", last_wait);
     expect_read(12'h003, 32'h0);
     repeat (20) cycle();
     if (filter_edges + transform_edges + power_edges + stat_edges + bist_edges != 0) begin
@@ -249,6 +252,8 @@ module aclr_path_tb;
       expect_read(12'h100 + 12'(2*j), expected[j][31:0]);
       expect_read(12'h101 + 12'(2*j), expected[j][63:32]);
     end
+    expect_read(12'h801, expected[16][63:32]);
+    $display("bin read acknowledged %0d cycles after the request", last_wait);
     for (int n = 0; n < 16; n++) begin
       logic [9:0] b;
       b = 10'($urandom);
