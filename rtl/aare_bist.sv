@@ -26,11 +26,11 @@ module aare_bist (
   } test_state_t;
 
   // march c-: w0 up, r0 w1 up, r1 w0 up, r0 w1 down, r1 w0 down, r0 up
-  localparam logic [5:0] ELEMENT_READS = 6'b111110;
-  localparam logic [5:0] ELEMENT_WRITES = 6'b011111;
-  localparam logic [5:0] ELEMENT_DOWN = 6'b011000;
-  localparam logic [5:0] READ_VALUE = 6'b010100;
-  localparam logic [5:0] WRITE_VALUE = 6'b001010;
+  localparam logic [7:0] ELEMENT_READS = 8'b00111110;
+  localparam logic [7:0] ELEMENT_WRITES = 8'b00011111;
+  localparam logic [7:0] ELEMENT_DOWN = 8'b00011000;
+  localparam logic [7:0] READ_VALUE = 8'b00010100;
+  localparam logic [7:0] WRITE_VALUE = 8'b00001010;
 
   logic        gclk;
   logic        gate_en;

@@ -171,7 +171,11 @@ module aare_coef (
 
   always_ff @(posedge clk) begin
     if (op_state == OP_WRITE && !op_write) begin
-      rdata_q <= rdata[op_bank][16*op_field +: 16];
+      for (int field = 0; field < 10; field++) begin
+        if (op_field == field[3:0]) begin
+          rdata_q <= rdata[op_bank][16*field +: 16];
+        end
+      end
     end
   end
 

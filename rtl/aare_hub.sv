@@ -373,10 +373,11 @@ module aare_hub (
       6'h0C, 6'h0D, 6'h0E, 6'h0F: top_read = {16'd0, aclr_result[cmd_addr[1:0]], 1'b0};
       ADDR_MASK_FILL_LIMIT: top_read = mask_fill_limit;
       default: begin
-        if (cmd_addr[5:4] == 2'b01 && cmd_addr[3:0] != 4'd0) begin
-          top_read = {8'd0, aclr_limit[cmd_addr[3:0] - 4'd1]};
-        end else begin
-          top_read = 32'd0;
+        top_read = 32'd0;
+        for (int channel = 1; channel < 16; channel++) begin
+          if (cmd_addr[5:0] == 6'(16 + channel)) begin
+            top_read = {8'd0, aclr_limit[channel-1]};
+          end
         end
       end
     endcase
@@ -432,8 +433,10 @@ module aare_hub (
         ADDR_IRQ_ENABLE: irq_enable <= cmd_wdata[4:0];
         ADDR_MASK_FILL_LIMIT: mask_fill_limit <= cmd_wdata;
         default: begin
-          if (cmd_addr[5:4] == 2'b01 && cmd_addr[3:0] != 4'd0) begin
-            aclr_limit[cmd_addr[3:0] - 4'd1] <= cmd_wdata[23:0];
+          for (int channel = 1; channel < 16; channel++) begin
+            if (cmd_addr[5:0] == 6'(16 + channel)) begin
+              aclr_limit[channel-1] <= cmd_wdata[23:0];
+            end
           end
         end
       endcase

@@ -89,25 +89,28 @@ module aare_mask (
   logic              in_bin;
   logic              in_last;
 
-  // aclr products
+  // aclr products: 16 x 6 parts of C_j times the limit
+  localparam int PART_BITS = 6;
+  localparam int PARTS = 24 / PART_BITS;
   logic [63:0]       carrier;
   logic              m0_valid;
   logic [3:0]        m0_channel;
-  logic [63:0]       m0_power;
-  logic [23:0]       m0_limit;
-  logic [3:0]        limit_index;
+  logic [PARTS-1:0][63:0] m0_power;
+  logic [3:0][23:0]  m0_limit;
+  logic [23:0]       limit_select;
   logic              m1_valid;
   logic [3:0]        m1_channel;
   logic              m1_off;
-  logic [1:0][2:0][39:0] m1_part;
+  logic [3:0][PARTS-1:0][15+PART_BITS:0] m1_part;
   logic              m2_valid;
   logic [3:0]        m2_channel;
   logic              m2_off;
-  logic [1:0][55:0]  m2_half;
+  logic [3:0][39:0]  m2_quarter;
   logic              m3_valid;
   logic [3:0]        m3_channel;
   logic              m3_off;
   logic [87:0]       m3_product;
+  logic [3:0][39:0]  quarter_sum;
   logic [15:1]       aclr_fail;
 
   // window sum pipeline
@@ -285,8 +288,15 @@ module aare_mask (
   assign in_bin = in_valid & ~word[10];
   assign in_last = in_bin & (word[9:0] == 10'h3FF);
 
-  // aclr: C_j * limit_j > C_0, split into 32 x 8 products so each stage is one adder deep
-  assign limit_index = word[3:0] == 4'd0 ? 4'd0 : word[3:0] - 4'd1;
+  // aclr: C_j * limit_j > C_0, the operands registered once per part so no bit drives two multipliers
+  always_comb begin
+    limit_select = '0;
+    for (int channel = 1; channel < 16; channel++) begin
+      if (word[3:0] == channel[3:0]) begin
+        limit_select = limit_l[channel-1];
+      end
+    end
+  end
 
   always_ff @(posedge gclk) begin
     if (in_power && word[3:0] == 4'd0) begin
@@ -294,17 +304,26 @@ module aare_mask (
     end
     m0_valid <= in_power & (word[3:0] != 4'd0);
     m0_channel <= word[3:0];
-    m0_power <= in_data;
-    m0_limit <= limit_l[limit_index];
+    m0_power <= {PARTS{in_data}};
+    m0_limit <= {4{limit_select}};
   end
 
   always_ff @(posedge gclk) begin
     m1_valid <= m0_valid;
     m1_channel <= m0_channel;
-    m1_off <= m0_limit == 24'd0;
-    for (int half = 0; half < 2; half++) begin
-      for (int part = 0; part < 3; part++) begin
-        m1_part[half][part] <= m0_power[32*half +: 32] * m0_limit[8*part +: 8];
+    m1_off <= m0_limit[0] == 24'd0;
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      for (int part = 0; part < PARTS; part++) begin
+        m1_part[quarter][part] <= m0_power[part][16*quarter +: 16] * m0_limit[quarter][PART_BITS*part +: PART_BITS];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      quarter_sum[quarter] = '0;
+      for (int part = 0; part < PARTS; part++) begin
+        quarter_sum[quarter] = quarter_sum[quarter] + (40'(m1_part[quarter][part]) << (PART_BITS * part));
       end
     end
   end
@@ -313,16 +332,15 @@ module aare_mask (
     m2_valid <= m1_valid;
     m2_channel <= m1_channel;
     m2_off <= m1_off;
-    for (int half = 0; half < 2; half++) begin
-      m2_half[half] <= {16'd0, m1_part[half][0]} + {8'd0, m1_part[half][1], 8'd0} + {m1_part[half][2], 16'd0};
-    end
+    m2_quarter <= quarter_sum;
   end
 
   always_ff @(posedge gclk) begin
     m3_valid <= m2_valid;
     m3_channel <= m2_channel;
     m3_off <= m2_off;
-    m3_product <= {32'd0, m2_half[0]} + {m2_half[1], 32'd0};
+    m3_product <= {48'd0, m2_quarter[0]} + {32'd0, m2_quarter[1], 16'd0} + {16'd0, m2_quarter[2], 32'd0}
+                  + {m2_quarter[3], 48'd0};
   end
 
   always_ff @(posedge gclk) begin
