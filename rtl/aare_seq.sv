@@ -139,7 +139,10 @@ module aare_seq (
 
   // latched frame counts
   always_ff @(posedge clk) begin
-    if (start && state == SEQ_IDLE) begin
+    if (!rst_n) begin
+      warmup_q <= 8'd4;
+      frames_q <= 16'd16;
+    end else if (start && state == SEQ_IDLE) begin
       warmup_q <= warmup < 8'd4 ? 8'd4 : warmup;
       frames_q <= frames == 16'd0 ? 16'd1 : frames;
     end

@@ -1,9 +1,26 @@
 #!/usr/bin/env bash
 # usage: tests/unit/aare_run.sh TEST [plusargs]; builds into build/top/unit/TEST
+# tests/unit/aare_run.sh all runs both tests, then each broken input, which must fail
 set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 test=$1
 shift
+if [ "$test" = all ]; then
+  "$0" aare_mask_tb
+  "$0" aare_top_tb
+  failed=0
+  for run in "aare_mask_tb stream" "aare_mask_tb aclr" "aare_top_tb fill" "aare_top_tb align" \
+             "aare_top_tb check" "aare_top_tb refuse" "aare_top_tb bist" "aare_top_tb reset"; do
+    set -- $run
+    if "$root/build/top/unit/$1/sim" +data="$root/build/top/unit/data" +break="$2" > "$root/build/top/unit/$1/break_$2.log" 2>&1; then
+      echo "FAIL $1 passed with broken input $2"
+      failed=1
+    else
+      echo "pass $1 caught broken input $2: $(grep -m1 '^FAIL' "$root/build/top/unit/$1/break_$2.log" | cut -c1-90)"
+    fi
+  done
+  exit $failed
+fi
 out=$root/build/top/unit/$test
 data=$root/build/top/unit/data
 mkdir -p "$out" "$data"
