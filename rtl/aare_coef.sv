@@ -264,7 +264,8 @@ module aare_coef (
     assign rdata[bank][159:128] = rdata_high[bank][31:0];
   end
 
-  // output select follows the read by the wrapper's two cycles
+  // output select follows the read by the wrapper's two cycles: a word read in cycle t is on
+  // word in t+2 and leaves the branch register in t+3
   always_ff @(posedge gclk) begin
     bank_pipe <= {bank_pipe[0], addr[8]};
   end
