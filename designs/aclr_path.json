@@ -22,12 +22,48 @@
   "inc": [],
   "clocks": [{"port": "clk", "period_ns": 0.678, "target_ns": 0.678}],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "bench": null,
+  "bench": {
+    "top": "tb_aare_aclr",
+    "files": [
+      "rtl/aare_regport.sv",
+      "rtl/aare_resets.sv",
+      "rtl/aare_hub.sv",
+      "rtl/aare_seq.sv",
+      "rtl/aare_coef.sv",
+      "rtl/aare_ddc.sv",
+      "rtl/aare_port.sv",
+      "rtl/aare_mask.sv",
+      "rtl/aare_log.sv",
+      "rtl/aare_bist.sv",
+      "rtl/aare_aclr.sv",
+      "tb/aclr_reg_port.sv",
+      "tb/tb_aare_aclr.sv"
+    ],
+    "inc": ["tb"],
+    "data": ["tests/cases"],
+    "instance": "dut.u_path0",
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=channels",
+      "+test=alarm",
+      "+test=reset_transfer",
+      "+test=reset_traffic",
+      "+test=reset_both +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=reset_both +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=gaps",
+      "+test=abort",
+      "+test=readout",
+      "+test=bist"
+    ]
+  },
   "spec": "doc/specification.rst",
-  "model": null,
+  "model": "model/partition.py",
   "macros": ["fakeram_256x128", "fakeram_256x64", "fakeregfile_128x64", "fakeregfile_64x64"],
   "platform": "asap7",
-  "flow": {"config": null, "sdc": ["constraints/aclr_path/func.sdc"]},
+  "flow": {"config": "flow/aclr_path/config.mk", "sdc": ["constraints/aclr_path/func.sdc"]},
   "goal": {"figure": null, "claimed": null},
   "lineage": {"kind": "own", "documents": ["doc/specification.rst", "doc/interface.rst"]}
 }

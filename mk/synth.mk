@@ -1,4 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 SYNTH_DIR := $(BUILD)/synth
 SIGNOFF_CI_DIR := $(BUILD)/signoff-ci
 
