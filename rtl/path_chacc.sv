@@ -87,7 +87,7 @@ module path_chacc (
     power_a[1] <= acc_high;
   end
 
-  // stage b: weight from the shape table, coded as radix-8 digits
+  // stage b: weight from the shape table, as one-hot base-4 digits
   always_comb begin
     for (int l = 0; l < 2; l++) begin
       for (int j = 0; j < CHANNELS; j++) begin
@@ -132,7 +132,7 @@ module path_chacc (
     end
   end
 
-  // stage d: both terms (P * weight) >> 15 of a channel, still in carry-save form. the
+  // stage d: both terms (P * weight) >> 15 of a channel, summed in carry-save form. the
   // carry out of the low 15 bits of each product enters a free low bit of a carry row
   always_comb begin
     for (int j = 0; j < CHANNELS; j++) begin
