@@ -146,7 +146,9 @@ The power of a bin is ``P = X.re^2 + X.im^2``, unsigned, 32 bits.
 Sixteen channel accumulators ``j`` = 0 to 15 each have a start bin, a stop
 bin, a shape flag and an enable. Bin ``b`` lies in channel ``j`` when the
 channel is enabled and ``(b - start) mod 1024 <= (stop - start) mod 1024``, so
-a channel can span bin 0. Its weight is 32768 for a rectangular channel.
+a channel can span bin 0. A bin counts only in the lowest-numbered channel
+that it lies in, so each bin of a lane needs one weight and one product a
+cycle, and channels that overlap share no bin. Its weight is 32768 for a rectangular channel.
 For a shaped channel it is ``SHAPE[min(d, 63)]`` with
 ``d = min((b - start) mod 1024, (stop - b) mod 1024)``; the 64-entry shape
 table holds the root-raised-cosine roll-off. The channel power ``C_j`` is the
