@@ -223,12 +223,28 @@ def workload():
     limits = ((1, 2), (2, 6), (3, 4), (15, 0xFFFFFF))
     case.writes += [(reg.ACLR_LIMIT + j, limit) for j, limit in limits]
 
-    # every accumulator busy
-    case.writes.append((reg.ALL_PATHS + reg.CHANNEL, channel(1000, 275)))
-    starts = [64, 128, 192, 256, 320, 384, 448, 500, 600, 700, 800, 900, 960, 1000, 1010]
-    for j, start in enumerate(starts, 1):
-        width = 40 + 7 * j
-        case.writes.append((reg.ALL_PATHS + reg.CHANNEL + j, channel(start, start + width)))
+    # overlapping channels, each still holding bins
+    # Channel 15 spans all 1,024 bins and collects only the gaps left by the lower channels.
+    bands = [
+        (1000, 275),
+        (260, 330),
+        (340, 420),
+        (430, 460),
+        (470, 480),
+        (462, 520),
+        (500, 560),
+        (570, 640),
+        (600, 700),
+        (710, 780),
+        (790, 850),
+        (860, 920),
+        (930, 970),
+        (960, 20),
+        (325, 345),
+        (512, 511),
+    ]
+    for j, (start, stop) in enumerate(bands):
+        case.writes.append((reg.ALL_PATHS + reg.CHANNEL + j, channel(start, stop)))
     for p, shift in enumerate((0, 3, 7, 15)):
         case.writes.append((path_address(p, reg.VIDEO), shift))
 
@@ -295,12 +311,14 @@ def rrc():
     # entries 24 to 62 keep their reset value 0, so the wide channel shows the clamp at 63
     for d, weight in sorted(rrc_table().items()):
         case.writes.append((reg.ALL_PATHS + reg.SHAPE + d, weight))
+
+    # channel 5 surrounds channel 4 and weighs its remaining bins by its own edges
     channels = [
         channel(1004, 20, True),
         channel(28, 68, True),
         channel(956, 996, True),
         channel(200, 359, True),
-        channel(490, 530, False),
+        channel(500, 523, False),
         channel(490, 530, True),
     ]
     case.writes += [(reg.ALL_PATHS + reg.CHANNEL + j, word) for j, word in enumerate(channels)]
@@ -312,10 +330,10 @@ def rrc():
         tones += carrier(rng, band(48, 20), level * (0.004 + 0.008 * p))
         tones += carrier(rng, band(976, 20), level * 0.01)
         tones += carrier(rng, range(200, 360, 3), 40 + 10 * p)
-        tones += carrier(rng, [505, 511, 512, 517], 300)
+        tones += carrier(rng, [494, 505, 511, 512, 517, 527], 300)
         signal = multitone(case.samples, tones)
         paths.append(mix(signal, gaussian_noise(rng, case.samples, 3.0)))
-        case.bins[p] += [0, 20, 28, 48, 200, 263, 264, 359, 505, 517]
+        case.bins[p] += [0, 20, 28, 48, 200, 263, 264, 359, 494, 505, 517, 527]
     case.lines = lines_from_paths(paths)
     case.readback += [(reg.ALL_PATHS + reg.SHAPE + d, 0xFFFF) for d in (0, 11, 63)]
     return case
@@ -333,7 +351,10 @@ def alarm():
         (reg.ALL_PATHS + reg.CHANNEL + j, channel(start, stop))
         for j, (start, stop) in enumerate(carrier_channels)
     ]
-    case.writes += [(path_address(2, reg.CHANNEL + j), channel(600, 700)) for j in (5, 6)]
+    # Channel 7 spans channels 5 and 6, so it keeps no bin and its limit never fails.
+    test_channels = [(5, 600, 649), (6, 650, 700), (7, 600, 700)]
+    for j, start, stop in test_channels:
+        case.writes.append((path_address(2, reg.CHANNEL + j), channel(start, stop)))
 
     count = case.samples
     paths = []
@@ -368,9 +389,13 @@ def alarm():
     quiet_limit = 2 * max(level(p, 596, 611) for p in (1, 2, 3))
     assert level(0, 603, 605) > quiet_limit
     fill_limit = 2 * max(level(p, 0, 1020) for p in range(PATHS))
+
+    # channel 5 passes at its largest limit and channel 6 fails at its smallest
     power = chip.paths[2].power
-    boundary = power[0] // power[5]
-    assert 1000 < boundary < 1 << 24
+    assert power[7] == 0
+    passing = power[0] // power[5]
+    failing = power[0] // power[6] + 1
+    assert 1000 < passing < 1 << 24 and 1000 < failing < 1 << 24
 
     case.writes += [mask_config(4, 2), (reg.MASK_FILL_LIMIT, fill_limit), (reg.MASK_FILL, 0x10)]
     case.writes += mask_entry(0, None, 15) + mask_entry(1, None, 15)
@@ -383,7 +408,8 @@ def alarm():
         case.writes += mask_entry(e, quiet_limit, 5)
     for e in range(300, 303):
         case.writes += mask_entry(e, None, 5, enable=False)
-    limits = ((1, 10000), (2, 10000), (3, 31623), (4, 31623), (5, boundary), (6, boundary + 1))
+    limits = [(1, 10000), (2, 10000), (3, 31623), (4, 31623)]
+    limits += [(5, passing), (6, failing), (7, 0xFFFFFF)]
     case.writes += [(reg.ACLR_LIMIT + j, limit) for j, limit in limits]
     case.readback += [(reg.MASK + 2 * 112, FULL), (reg.MASK + 2 * 300 + 1, 0x1F)]
     return case
@@ -400,6 +426,9 @@ def short():
         (reg.ALL_PATHS + reg.CHANNEL + 0, channel(100, 299)),
         (reg.ALL_PATHS + reg.CHANNEL + 1, channel(300, 399)),
         (reg.ALL_PATHS + reg.CHANNEL + 2, channel(1000, 50)),
+        # disabled channel 3 leaves its bins to channel 4
+        (reg.ALL_PATHS + reg.CHANNEL + 3, channel(350, 420) & ~(1 << 31)),
+        (reg.ALL_PATHS + reg.CHANNEL + 4, channel(390, 450)),
     ]
     paths = [gaussian_noise(rng, case.samples, 1200 + 500 * p) for p in range(PATHS)]
     case.lines = lines_from_paths(paths)

@@ -33,7 +33,8 @@ class Partition:
         self.frames_done = 0
         self.done = 0
 
-    def channel_weights(self, j):
+    def channel_span(self, j):
+        # every bin of channel j with its weight, before lower channels take theirs
         fields = channel_fields(self.channel[j])
         if not fields["enable"]:
             return []
@@ -51,12 +52,27 @@ class Partition:
             weights.append((b, weight))
         return weights
 
-    def accumulate(self, bin_power):
+    def bin_channels(self):
+        # owner[b] is (channel, weight) of the lowest enabled channel holding bin b
+        owner = [None] * self.points
         for j in range(CHANNELS):
-            total = 0
-            for b, weight in self.channel_weights(j):
-                total += (bin_power[b] * weight) >> 15
-            self.power[j] = (self.power[j] + total) & ((1 << 64) - 1)
+            for b, weight in self.channel_span(j):
+                if owner[b] is None:
+                    owner[b] = (j, weight)
+        return owner
+
+    def channel_weights(self, j):
+        owner = self.bin_channels()
+        return [(b, weight) for b, weight in self.channel_span(j) if owner[b][0] == j]
+
+    def accumulate(self, bin_power):
+        totals = [0] * CHANNELS
+        for b, held in enumerate(self.bin_channels()):
+            if held is not None:
+                j, weight = held
+                totals[j] += (bin_power[b] * weight) >> 15
+        for j in range(CHANNELS):
+            self.power[j] = (self.power[j] + totals[j]) & ((1 << 64) - 1)
 
         shift = self.video & 0xF
         first = self.frames_done == 0

@@ -98,6 +98,7 @@ def test_measurement_results_and_status():
     chip.write(reg.FRAMES, 1)
     chip.write(reg.ACLR_LIMIT + 1, 2)
     chip.write(reg.ALL_PATHS + reg.CHANNEL + 0, (1 << 31) | (1023 << 10))
+    chip.write(path_address(3, reg.CHANNEL + 0), (1 << 31) | (511 << 10))
     chip.write(path_address(3, reg.CHANNEL + 1), (1 << 31) | (1023 << 10))
     lines = []
     for _ in range(512 * 5):
@@ -115,7 +116,7 @@ def test_measurement_results_and_status():
         assert chip.read(path_address(p, reg.AVERAGE + 2 * 700)) == path.average[700]
         assert chip.read(path_address(p, reg.AVERAGE + 2 * 700 + 1)) == path.peak[700]
         assert chip.read(path_address(p, reg.FRAMES_DONE)) == 1
-        assert path.power[0] == sum(path.average)
+        assert path.power[0] + path.power[1] == sum(path.average)
     assert [chip.read(reg.ACLR_RESULT + p) for p in range(4)] == [0, 0, 0, 2]
     mask_failed = [chip.mask_result[p][1] for p in range(4)]
     alarm = 8 | sum(1 << p for p in range(4) if mask_failed[p])
