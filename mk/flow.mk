@@ -22,28 +22,30 @@ pnr_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(abspath $(call pnr_results,$(1)))/1_2_yosys.v \
   -o $(abspath $(call pnr_results,$(1)))/1_2_yosys.sdc
 
-# A new netlist restarts the level's run from the floorplan. The constraints are sourced
-# where they stand, since they source their neighbours.
-$(call pnr_results,aclr_path)/1_2_yosys.v: $(PNR_PATH_NETLIST) $(PNR_PATH_SDC)
-	rm -rf $(PNR_BUILD)/aclr_path
-	mkdir -p $(@D)
-	cp $(PNR_PATH_NETLIST) $@
-	echo "source $(abspath $(PNR_PATH_SDC))" > $(@D)/1_2_yosys.sdc
-
-$(call pnr_results,aare_aclr)/1_2_yosys.v: $(PNR_TOP_NETLIST) $(PNR_TOP_SDC) $(PATH_ABSTRACT)
-	rm -rf $(PNR_BUILD)/aare_aclr
-	mkdir -p $(@D)
-	cp $(PNR_TOP_NETLIST) $@
-	echo "source $(abspath $(PNR_TOP_SDC))" > $(@D)/1_2_yosys.sdc
+# A new netlist, or a newer view of a block in it, restarts the level's run from the
+# floorplan. The netlist is no prerequisite, so layout never starts synthesis. The
+# constraints are sourced where they stand, since they source their neighbours.
+pnr_input = results=$(call pnr_results,$(1)); \
+  test -f $(2) || { echo "no netlist $(2)"; exit 1; }; \
+  restart=0; cmp -s $(2) $$results/1_2_yosys.v || restart=1; \
+  for view in $(4); do [ $$view -nt $$results/1_2_yosys.v ] && restart=1; done; \
+  if [ $$restart = 1 ]; then \
+    rm -rf $(PNR_BUILD)/$(1); mkdir -p $$results; cp $(2) $$results/1_2_yosys.v; \
+    echo "source $(abspath $(3))" > $$results/1_2_yosys.sdc; \
+  fi
 
 .PHONY: floorplan-path place-path cts-path route-path abstract-path
-floorplan-path: $(call pnr_results,aclr_path)/1_2_yosys.v
+floorplan-path:
+	@$(call pnr_input,aclr_path,$(PNR_PATH_NETLIST),$(PNR_PATH_SDC))
 	$(call pnr_flow,aclr_path,$(PNR_PATH_NETLIST),$(PNR_PATH_SDC)) floorplan
-place-path: $(call pnr_results,aclr_path)/1_2_yosys.v
+place-path:
+	@$(call pnr_input,aclr_path,$(PNR_PATH_NETLIST),$(PNR_PATH_SDC))
 	$(call pnr_flow,aclr_path,$(PNR_PATH_NETLIST),$(PNR_PATH_SDC)) place
-cts-path: $(call pnr_results,aclr_path)/1_2_yosys.v
+cts-path:
+	@$(call pnr_input,aclr_path,$(PNR_PATH_NETLIST),$(PNR_PATH_SDC))
 	$(call pnr_flow,aclr_path,$(PNR_PATH_NETLIST),$(PNR_PATH_SDC)) cts
-route-path: $(call pnr_results,aclr_path)/1_2_yosys.v
+route-path:
+	@$(call pnr_input,aclr_path,$(PNR_PATH_NETLIST),$(PNR_PATH_SDC))
 	$(call pnr_flow,aclr_path,$(PNR_PATH_NETLIST),$(PNR_PATH_SDC)) route
 
 # the partition's LEF and timing views for the top, from its placed design, one corner a run
@@ -61,14 +63,35 @@ $(PATH_ABSTRACT): $(call pnr_results,aclr_path)/3_place.odb $(PNR_PATH_SDC)
 abstract-path: $(PATH_ABSTRACT)
 
 .PHONY: floorplan-top place-top cts-top route-top
-floorplan-top: $(call pnr_results,aare_aclr)/1_2_yosys.v
+floorplan-top:
+	@$(call pnr_input,aare_aclr,$(PNR_TOP_NETLIST),$(PNR_TOP_SDC),$(PATH_ABSTRACT))
 	$(call pnr_flow,aare_aclr,$(PNR_TOP_NETLIST),$(PNR_TOP_SDC)) floorplan
-place-top: $(call pnr_results,aare_aclr)/1_2_yosys.v
+place-top:
+	@$(call pnr_input,aare_aclr,$(PNR_TOP_NETLIST),$(PNR_TOP_SDC),$(PATH_ABSTRACT))
 	$(call pnr_flow,aare_aclr,$(PNR_TOP_NETLIST),$(PNR_TOP_SDC)) place
-cts-top: $(call pnr_results,aare_aclr)/1_2_yosys.v
+cts-top:
+	@$(call pnr_input,aare_aclr,$(PNR_TOP_NETLIST),$(PNR_TOP_SDC),$(PATH_ABSTRACT))
 	$(call pnr_flow,aare_aclr,$(PNR_TOP_NETLIST),$(PNR_TOP_SDC)) cts
-route-top: $(call pnr_results,aare_aclr)/1_2_yosys.v
+route-top:
+	@$(call pnr_input,aare_aclr,$(PNR_TOP_NETLIST),$(PNR_TOP_SDC),$(PATH_ABSTRACT))
 	$(call pnr_flow,aare_aclr,$(PNR_TOP_NETLIST),$(PNR_TOP_SDC)) route
+
+# slack at the slow corner in each mode and a trial route of the placed design
+pnr_report = mkdir -p $(PNR_BUILD)/$(1)/report; \
+  for mode in $(3); do \
+    REPORT_LIBS='$(2)' REPORT_ODB=$(call pnr_results,$(1))/3_place.odb \
+    REPORT_SDC=$(abspath constraints/$(1)/$$mode.sdc) REPORT_MODE=$$mode REPORT_TOP_LAYER=$(4) \
+    REPORT_DIR=$(PNR_BUILD)/$(1)/report PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+      $(LAYPNR) -exit -threads $(TOOL_THREADS) flow/scripts/report_place.tcl \
+      > $(PNR_BUILD)/$(1)/report/$$mode.log 2>&1 || exit 1; \
+    grep -h "^$$mode: wns" $(PNR_BUILD)/$(1)/report/$$mode.log; \
+  done
+
+.PHONY: report-path report-top
+report-path:
+	@$(call pnr_report,aclr_path,$(PATH_LIBS),func shift,M6)
+report-top:
+	@$(call pnr_report,aare_aclr,$(TOP_LIBS) $(call pnr_results,aclr_path)/aclr_path_slow.lib,func mbist shift,M7)
 
 # pictures of each level's latest placed or floorplanned design
 PICTURE_STAGE ?= 3_place
@@ -89,3 +112,27 @@ picture:
 	    openroad -gui -exit -threads $(TOOL_THREADS) flow/scripts/picture.tcl >> $(PNR_BUILD)/$$level/picture.log 2>&1 || exit 1; \
 	  echo "$(PNR_BUILD)/$$level/$(PICTURE_STAGE).png"; \
 	done
+
+# the floorplan and scan targets held on each level's floorplan and placed design
+pnr_check = for stage in floorplan place; do \
+    odb=$(call pnr_results,$(1))/2_floorplan.odb; [ $$stage = place ] && odb=$(call pnr_results,$(1))/3_place.odb; \
+    CHECK_LEVEL=$(1) CHECK_STAGE=$$stage CHECK_ODB=$$odb CHECK_LIMITS=signoff/$(1).limits.toml \
+    SCAN_CHAINS=$(2) SCAN_CHAIN_BASE=$(3) \
+      $(LAYPNR) -exit scripts/check_layout.tcl > $(PNR_BUILD)/$(1)/check_$$stage.log 2>&1; \
+    status=$$?; grep -h "^pass\|^FAIL\|passed, " $(PNR_BUILD)/$(1)/check_$$stage.log; \
+    [ $$status = 0 ] || exit 1; \
+  done
+
+.PHONY: check-layout check-layout-path check-layout-top
+check-layout: check-layout-path check-layout-top
+check-layout-path:
+	@$(call pnr_check,aclr_path,40,0)
+check-layout-top:
+	@$(call pnr_check,aare_aclr,16,160)
+
+# the bumps as signoff's power sources, from the top's grid
+.PHONY: bumps
+bumps:
+	PICTURE_ODB=$(call pnr_results,aare_aclr)/2_floorplan.odb PICTURE_DEF=$(PNR_BUILD)/aare_aclr/2_floorplan.def \
+	  $(LAYPNR) -exit flow/scripts/write_def.tcl > $(PNR_BUILD)/aare_aclr/bumps.log 2>&1
+	python3 scripts/bumps.py --pitch 50 $(PNR_BUILD)/aare_aclr/2_floorplan.def signoff/aare_aclr.bumps.toml

@@ -59,3 +59,10 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
 
 export SKIP_REPORT_METRICS ?= 1
+
+# clock tree: memory clock pins join the register tree, and repair follows the tree's budgets
+export PRE_CTS_TCL  = $(FLOW_DIR)/scripts/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_R
+export HOLD_SLACK_MARGIN = 10

@@ -17,12 +17,13 @@ proc macros_of { master pattern } {
   return $names
 }
 
-# on the 0.048 um grid that the partition's pins and the top's tracks share
+# on the 0.048 um grid that the partition's pins and the top's tracks share, rounded up in x
 proc place_at { name x y orientation } {
-  set x [expr { round($x / 0.048) * 0.048 }]
+  set x [expr { ceil($x / 0.048 - 1e-6) * 0.048 }]
   set y [expr { round($y / 0.048) * 0.048 }]
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
   [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
+  return $x
 }
 
 # partitions, each with its interface corner at the die centre
@@ -35,8 +36,8 @@ set path_w [ord::dbu_to_microns [$path_master getWidth]]
 set path_h [ord::dbu_to_microns [$path_master getHeight]]
 set west_x $::env(TOP_CHANNEL)
 set east_x [expr { $west_x + $path_w + $::env(TOP_SPINE) }]
-set south_y $core_y
-set north_y [expr { $core_y + $path_h + $::env(TOP_CHANNEL) }]
+set south_y [expr { ceil($core_y / 0.048) * 0.048 }]
+set north_y [expr { $south_y + $path_h + $::env(TOP_CHANNEL) }]
 foreach name $paths x [list $west_x $west_x $east_x $east_x] y [list $south_y $north_y $north_y $south_y] \
     orientation {R0 MX R180 MY} {
   place_at $name $x $y $orientation
@@ -49,7 +50,7 @@ set ram_h 84.0
 set mask_h 42.0
 set strip 20.0
 set centre_y [expr { $die_h / 2 }]
-set column_a [expr { $west_x + $path_w + $strip }]
+set column_a [expr { ceil(($west_x + $path_w + $strip) / 0.048) * 0.048 }]
 set column_b [expr { $column_a + $ram_w }]
 set column_c [expr { $column_b + $ram_w + $strip }]
 

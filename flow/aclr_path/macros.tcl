@@ -76,7 +76,6 @@ foreach {east west} $history {
   lappend filter_channels [list [expr { $west_x + $ram_w }] $y $x $core_h]
   set x [expr { $west_x - $ram_w }]
 }
-set filter_west [expr { $x + $ram_w }]
 
 # transform delays along the south edge, each pair facing a channel
 set file_w 8.36
@@ -91,21 +90,18 @@ foreach {east west} [concat $delays_256 $delays_128] {
 }
 place_at $delay_64 $x 0 R0
 
-# statistics banks at the far end, two columns facing a channel
+# statistics banks at the far end, one column on the west edge, pins towards the logic
 set bank_h 42.0
-set bank_channel 20.0
-foreach {name column row} [list \
-    [lindex $statistics 0] 0 0 [lindex $statistics 1] 0 1 \
-    [lindex $statistics 2] 1 0 [lindex $statistics 3] 1 1] {
-  set x [expr { $column * ($ram_w + $bank_channel) }]
-  place_at $name $x [expr { $row * $bank_h }] [expr { $column ? "R0" : "MY" }]
+set row 0
+foreach name $statistics {
+  place_at $name 0 [expr { $row * $bank_h }] MY
+  incr row
 }
-set bank_channels [list [list $ram_w 0 [expr { $ram_w + $bank_channel }] [expr { 2 * $bank_h }]]]
 
 # Keep room for pin escapes in the channels between facing macros. The blockage stays clear
 # of the halo and the end caps, which are fixed and may not lie under it.
 set inset [expr { [lindex $::env(MACRO_PLACE_HALO) 0] + 0.5 }]
-foreach box [concat $filter_channels $delay_channels $bank_channels] {
+foreach box [concat $filter_channels $delay_channels] {
   lassign $box x1 y1 x2 y2
   create_blockage -region [list [expr { $core_x + $x1 + $inset }] [expr { $core_y + $y1 }] \
     [expr { $core_x + $x2 - $inset }] [expr { $core_y + $y2 }]] -max_density 60

@@ -178,6 +178,18 @@ proc scan_stitch_chains { chain_count chain_max first_port } {
         lappend members [lindex $item 1]
       }
 
+      # the chain ends at whichever of its two ends lies nearer its output pin
+      set out_port [$block findBTerm "scan_out\[$scan_in_index\]"]
+      if { [$out_port getFirstPinLocation] != "" } {
+        lassign [$out_port getFirstPinLocation] found pin_x pin_y
+        lassign [[lindex $members 0] getLocation] head_x head_y
+        lassign [[lindex $members end] getLocation] tail_x tail_y
+        if { $found && abs($head_x - $pin_x) + abs($head_y - $pin_y) <
+             abs($tail_x - $pin_x) + abs($tail_y - $pin_y) } {
+          set members [lreverse $members]
+        }
+      }
+
       # a synchronizer's first stage never ends a chain
       set end [expr { [llength $members] - 1 }]
       set pick $end
@@ -201,7 +213,6 @@ proc scan_stitch_chains { chain_count chain_max first_port } {
           [$inst findITerm QN] connect $previous
         }
       }
-      set out_port [$block findBTerm "scan_out\[$scan_in_index\]"]
       set tie_net [$out_port getNet]
       if { $tie_net != "NULL" } {
         $out_port disconnect
