@@ -26,7 +26,7 @@ TB_BINARY := $(TB_BUILD)/obj/tb
 
 .PHONY: bench bench-build bench-poppy bench-bad
 
-$(TB_BINARY): $(TB_RTL) $(TB_SOURCES) $(TB_INCLUDES) mk/sim.mk
+$(TB_BINARY): $(TB_RTL) $(TB_SOURCES) $(TB_INCLUDES)
 	@mkdir -p $(TB_BUILD)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 		-j $(TB_THREADS) --threads 1 -Itb --top-module tb_aare_aclr \
@@ -45,8 +45,8 @@ bench: $(TB_BINARY)
 		start=$$(date +%s.%N); \
 		$(TB_BINARY) $$args +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
 		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-		last=$$(tail -n 1 $$log); \
-		if [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+		last=$$(grep -v -E '^(- |FIGURE )' $$log | tail -n 1); \
+		if [ "$$last" = "BENCH PASS" ] && ! grep -q -E "BENCH FAIL|%Error|%Fatal" $$log; then \
 			printf "pass  %6.2f s  %s\n" $$seconds "$$args"; \
 		else \
 			printf "FAIL  %6.2f s  %s  (%s)\n" $$seconds "$$args" $$log; failed=1; \
@@ -59,11 +59,12 @@ bench: $(TB_BINARY)
 # a corrupted expected value must fail the run
 bench-bad: $(TB_BINARY)
 	@rm -rf $(TB_BUILD)/bad && mkdir -p $(TB_BUILD)/bad && cp -r tests/cases/short $(TB_BUILD)/bad/
-	@awk 'NR == 3 { $$0 = substr($$0, 1, 4) sprintf("%08x", xor(strtonum("0x" substr($$0, 5, 8)), 1)) substr($$0, 13) } { print }' \
-		tests/cases/short/expect.hex > $(TB_BUILD)/bad/short/expect.hex
+	@python3 -c "import sys; lines = open(sys.argv[1]).read().split('\\n'); line = lines[3]; \
+		lines[3] = line[:4] + '%08x' % (int(line[4:12], 16) ^ 1) + line[12:]; open(sys.argv[2], 'w').write('\\n'.join(lines))" \
+		tests/cases/short/expect.hex $(TB_BUILD)/bad/short/expect.hex
 	@$(TB_BINARY) +test=gaps +cases=$(TB_BUILD)/bad +period_ns=$(TB_PERIOD_NS) > $(TB_BUILD)/bad/gaps.log 2>&1; \
 	grep -E "expected|BENCH" $(TB_BUILD)/bad/gaps.log | head -8; \
-	if [ "$$(tail -n 1 $(TB_BUILD)/bad/gaps.log)" = "BENCH PASS" ]; then \
+	if [ "$$(grep -v -E '^(- |FIGURE )' $(TB_BUILD)/bad/gaps.log | tail -n 1)" = "BENCH PASS" ]; then \
 		echo "the bench passed a corrupted expected value"; exit 1; \
 	else \
 		echo "the corrupted expected value was caught"; \
@@ -75,5 +76,5 @@ bench-poppy:
 	cd $(TB_BUILD)/poppy && $(SIM_RUN) --timescale 1ns/1ps -I$(CURDIR)/tb --top-module tb_aare_aclr \
 		$(addprefix $(CURDIR)/,$(TB_RTL) $(TB_SOURCES)) +cases=$(CURDIR)/tests/cases \
 		$$(echo "+$(POPPY_RUN)" | sed 's/,/ +/g') +period_ns=$(TB_PERIOD_NS) > run.log 2>&1; \
-	tail -n 5 $(TB_BUILD)/poppy/run.log; \
-	[ "$$(tail -n 1 $(TB_BUILD)/poppy/run.log)" = "BENCH PASS" ]
+	grep -E "error|BENCH" $(TB_BUILD)/poppy/run.log | tail -n 20; \
+	[ "$$(grep -v -E '^(- |FIGURE )' $(TB_BUILD)/poppy/run.log | tail -n 1)" = "BENCH PASS" ]

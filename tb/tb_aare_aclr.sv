@@ -222,6 +222,10 @@ module tb_aare_aclr;
   int done_cycle = 0;
   int done_rises = 0;
   bit done_forbidden = 1'b0;
+  int done_not_before = 0;
+  bit done_held = 1'b0;
+  bit irq_checks = 1'b0;
+  bit alarm_alone = 1'b0;
   logic last_done = 1'b0;
 
   always @(negedge clk) begin : stream
@@ -230,11 +234,25 @@ module tb_aare_aclr;
     logic [31:0] offset;
     cycle++;
 
-    if (irq_done === 1'b1 && last_done !== 1'b1) begin
-      done_cycle = cycle;
-      done_rises++;
-      if (done_forbidden)
-        fail("irq_done rose where no measurement may end");
+    // interrupts rise only at the end of a measurement and hold until cleared
+    if (irq_checks && rst_n && settle >= 32) begin
+      if (irq_done === 1'b1 && last_done !== 1'b1) begin
+        done_cycle = cycle;
+        done_rises++;
+        done_held = 1'b1;
+        if (done_forbidden)
+          fail("irq_done rose where no measurement may end");
+        if (cycle < done_not_before)
+          fail($sformatf("irq_done rose %0d cycles before the last sample of the run", done_not_before - cycle));
+      end
+      if (irq_done !== 1'b1 && done_held)
+        fail("irq_done fell before STATUS.DONE was cleared");
+      if (irq_done !== 1'b1 && irq_alarm !== 4'h0 && !alarm_alone)
+        fail($sformatf("irq_alarm %h without irq_done", irq_alarm));
+      if (irq_done !== 1'b0 && irq_done !== 1'b1)
+        fail("irq_done unknown");
+    end else begin
+      done_held = 1'b0;
     end
     last_done = irq_done;
 
@@ -501,6 +519,7 @@ module tb_aare_aclr;
     window_start = origin;
     window_length = stim_count;
     window_on = use_window;
+    done_not_before = cycle + int'(origin - index) + window_length;
     write_reg(CONTROL, START | SCHEDULED);
     meas_count++;
     @(posedge clk);
@@ -585,6 +604,7 @@ module tb_aare_aclr;
   endtask
 
   task automatic finish_measurement(input string what);
+    done_held = 1'b0;
     clear_status();
     @(posedge clk);
     if (irq_done !== 1'b0 || irq_alarm !== 4'h0)
@@ -610,8 +630,8 @@ module tb_aare_aclr;
     rst_n = 1'b1;
     ctrl_rst_n = 1'b1;
     wait_ctrl(2);
-    port.checking = 1'b1;
     wait_stream();
+    irq_checks = 1'b1;
   endtask
 
   `include "tb_aare_aclr_tests.svh"

@@ -117,11 +117,16 @@ task automatic test_alarm();
   if (irq_done !== 1'b1 || irq_alarm !== 4'h0)
     fail("IRQ_ENABLE does not mask the alarm interrupts");
   expect_reg(STATUS, {12'h0, case_alarm, 16'h0004}, 32'h000F_0004, "alarm kept under mask");
+  alarm_alone = 1'b1;
+  done_held = 1'b0;
   write_reg(IRQ_ENABLE, 32'h0000_001E);
   wait_cycles(16);
   if (irq_done !== 1'b0 || irq_alarm !== case_alarm)
     fail("IRQ_ENABLE does not mask the done interrupt");
   write_reg(IRQ_ENABLE, 32'h0000_001F);
+  wait_cycles(16);
+  done_held = 1'b1;
+  alarm_alone = 1'b0;
   path = 0;
   while (!case_alarm[path] && path < 3)
     path++;
@@ -137,6 +142,9 @@ endtask
 // from the rising edge of reg_req. Which reset: 0 rst_n, 1 ctrl_rst_n, 2 both.
 logic [31:0] frames_now = 32'd16;
 int reset_state = 0;
+int sweep_done_before = 0;
+int sweep_served_after = 0;
+int sweep_cut = 0;
 
 task automatic reset_in_transfer(input int which, input bit write, input bit hold, input int offset);
   logic [31:0] value;
@@ -241,6 +249,12 @@ task automatic reset_in_transfer(input int which, input bit write, input bit hol
   end
   if (write && hold && high_at_reset && !served_after)
     fail({what, ": held request not served after the reset"});
+  if (served_after)
+    sweep_served_after++;
+  else if (high_at_reset && !hold)
+    sweep_cut++;
+  else
+    sweep_done_before++;
   frames_now = readback;
 endtask
 
@@ -328,6 +342,8 @@ task automatic test_reset_transfer();
       for (int hold = 0; hold < 2; hold++)
         for (int offset = 0; offset <= length + 1; offset++)
           reset_in_transfer(which, write[0], hold[0], offset);
+  $display("resets in transfers: %0d served after the reset, %0d cut, %0d done before it",
+           sweep_served_after, sweep_cut, sweep_done_before);
   pulse_reset(1'b1, 1'b0, reset_min);
   core_reset_done();
   check_reset_values();
@@ -401,6 +417,7 @@ task automatic test_reset_both();
   end
   check_reset_values();
   wait_stream();
+  irq_checks = 1'b1;
 
   // both again in a write, then a full measurement
   frames_now = 32'd16;
@@ -473,6 +490,7 @@ task automatic test_abort();
   end
   schedule_start(500 + random_below(512), 1'b1);
   wait_index(origin + 32'd1700);
+  done_not_before = 0;
   gap_cycles = 1;
   wait_done(stim_count + 30000, seen);
   if (seen)
@@ -495,6 +513,7 @@ task automatic test_abort();
   for (int i = 0; i < 4; i++) begin
     schedule_start(500 + random_below(512), 1'b1);
     wait_index(origin + 32'(offsets[i]) - 32'd40);
+    done_not_before = 0;
     write_reg(CONTROL, ABORT);
     wait_done(40000, seen);
     if (seen)
@@ -505,6 +524,7 @@ task automatic test_abort();
   // immediate start, aborted: its origin lies ahead of the START
   @(posedge clk);
   start_index = index;
+  done_not_before = 0;
   write_reg(CONTROL, START);
   meas_count++;
   read_reg(ORIGIN, data);
