@@ -10,6 +10,7 @@ sys.path.insert(0, str(ROOT))
 
 from model.datapath import TAPS  # noqa: E402
 from model.partition import CHANNELS, SHAPE_ENTRIES, Partition  # noqa: E402
+from path_channels import channel_powers, coverage  # noqa: E402
 
 PAIRS = 512
 POINTS = 1024
@@ -25,6 +26,7 @@ def unsigned(value, bits):
 def main():
     out = Path(sys.argv[1])
     seed = int(sys.argv[2]) if len(sys.argv) > 2 else 1
+    mode = sys.argv[3] if len(sys.argv) > 3 else ""
     out.mkdir(parents=True, exist_ok=True)
     rng = random.Random(seed)
 
@@ -53,8 +55,18 @@ def main():
     model.channel = channels
     model.shape = shape
     model.video = video
-    model.measure(samples, coef, WARMUP, FRAMES)
+    model.clear()
+    accumulated = []
+    for frame in range(WARMUP, WARMUP + FRAMES):
+        accumulated.append(model.frame_power(samples, coef, frame))
+        model.accumulate(accumulated[-1])
     stream = model.result_stream()
+    channel_words = channel_powers(channels, shape, accumulated)
+    print(f"{coverage(channels, shape)}; reference model "
+          f"{'agrees' if stream[:CHANNELS] == channel_words else 'differs'}")
+    stream[:CHANNELS] = channel_words
+    if mode == "oldrule":
+        stream[:CHANNELS] = channel_powers(channels, shape, accumulated, exclusive=False)
 
     with open(out / "config.hex", "w") as f:
         for value in [video, WARMUP, FRAMES, total] + channels + shape:

@@ -272,6 +272,7 @@ module path_accum_tb;
     repeat (4) cycle();
     scenario(0);
     scenario(1);
+    scenario(2);
     if (errors == 0) begin
       $display("path_accum_tb: PASS");
     end else begin

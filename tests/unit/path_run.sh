@@ -1,12 +1,13 @@
 #!/usr/bin/env bash
-# usage: tests/unit/path_run.sh TEST [SEED] [corrupt|broken]; builds into build/path/unit/TEST
+# usage: tests/unit/path_run.sh TEST [SEED] [corrupt|oldrule|broken]; builds into build/path2/unit/TEST
+# (UNIT_BUILD moves the folder)
 set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 test=$1
 seed=${2:-1}
 mode=${3:-}
-out=$root/build/path/unit/$test
+out=${UNIT_BUILD:-$root/build/path2/unit}/$test
 mkdir -p "$out"
 args=()
 case $test in
@@ -32,7 +33,7 @@ case $test in
            rtl/mem_sp_256x128.sv rtl/mem_sp_256x64.sv rtl/mem_rf_128x64.sv rtl/mem_rf_64x64.sv
            rtl/path_bist.sv tests/unit/path_bist_tb.sv) ;;
   aclr_path_tb)
-    python3 tests/unit/aclr_path_vectors.py "$out/vectors" "$seed"
+    python3 tests/unit/aclr_path_vectors.py "$out/vectors" "$seed" $mode
     args=(+vectors="$out/vectors")
     files=(rtl/aclr_pkg.sv macros/fakeram_256x128.v macros/fakeram_256x64.v macros/fakeregfile_128x64.v
            macros/fakeregfile_64x64.v macros/ICGx1_ASAP7_75t_R.v rtl/cell_clock_gate.sv
@@ -44,6 +45,6 @@ case $test in
     echo "unknown test $test" >&2
     exit 2 ;;
 esac
-verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module "$test" \
+verilator --binary --timing --assert --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module "$test" \
   -Mdir "$out/obj" -o sim "${files[@]}" > "$out/build.log"
 "$out/obj/sim" "${args[@]}"
