@@ -3,7 +3,7 @@ export FLOW_HOME
 SYNTH_DIR := $(BUILD)/synth
 SIGNOFF_CI_DIR := $(BUILD)/signoff-ci
 
-.PHONY: synth synth-path synth-top equiv equiv-path equiv-top early early-path early-top \
+.PHONY: lint synth synth-path synth-top equiv equiv-path equiv-top early early-path early-top \
 	bench-signoff bench-signoff-path bench-signoff-top ci
 
 # slow corner libraries: every threshold flavour, standard cells ahead of the macros
@@ -28,6 +28,11 @@ TOP_FILES = $(if $(wildcard design.json),$(call design_files,design.json),$(erro
 
 PATH_NETLIST := $(SYNTH_DIR)/aclr_path/aclr_path.v
 TOP_NETLIST := $(SYNTH_DIR)/aare_aclr/aare_aclr.v
+
+# lint of both levels in Verilator; warnings are printed, errors fail
+lint:
+	verilator --lint-only -Wall -Wno-fatal --top-module aclr_path $(PATH_FILES) $(wildcard macros/*.v)
+	verilator --lint-only -Wall -Wno-fatal --top-module aare_aclr $(TOP_FILES) $(wildcard macros/*.v)
 
 # synthesis at the slow corner with the mission-mode constraints
 synth: synth-path synth-top
@@ -92,5 +97,6 @@ bench-signoff-path:
 bench-signoff-top:
 	signoff run signoff/aare_aclr.toml -j $(TOOL_THREADS) --only lock,design,bench --out $(SIGNOFF_CI_DIR)/aare_aclr
 
-# continuous integration: each stage adds its own targets here
-ci: bench-signoff synth equiv early
+# continuous integration: model tests, lint, testbench, synthesis, equivalence, early
+# sign-off; the layout's stages add their targets to ci in their own include
+ci: test lint bench-signoff synth equiv early
