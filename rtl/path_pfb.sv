@@ -216,10 +216,19 @@ module path_pfb (
   assign pfb_valid = valid_pipe[MAC_STAGES-1];
   assign pfb_first = first_pipe[MAC_STAGES-1];
 
-  // a single-port macro must never see a read and a write in one cycle
+  // a single-port macro must never see a read and a write in one cycle. the check waits
+  // for the first clear, because the branch count holds no value before it
+  logic cleared;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      cleared <= 1'b1;
+    end
+  end
+
   for (genvar lane = 0; lane < 2; lane++) begin : g_check
     for (genvar bank = 0; bank < 2; bank++) begin : g_bank
-      assert property (@(posedge clk) !(macro_we[lane][bank] & read_en[bank]));
+      assert property (@(posedge clk) disable iff (cleared !== 1'b1) !(macro_we[lane][bank] & read_en[bank]));
     end
   end
 
