@@ -88,6 +88,7 @@ if { $stage == "floorplan" } {
 # macros: upright, inside the core, pins on M4 facing at least 14 um of free rows
 set halo 2.0
 set bad {}
+set memories 0
 foreach inst $macros {
   set name [$inst getName]
   set box [$inst getBBox]
@@ -96,6 +97,7 @@ foreach inst $macros {
   if { $master == "aclr_path" } {
     continue
   }
+  incr memories
   if { $orient ni {R0 MY} } {
     lappend bad "$name is $orient"
     continue
@@ -124,7 +126,7 @@ foreach inst $macros {
   }
 }
 check macros [expr { [llength $bad] == 0 }] \
-  [expr { [llength $bad] ? [join $bad "; "] : "[llength $macros] macros upright, fixed, pins to the logic" }]
+  [expr { [llength $bad] ? [join $bad "; "] : "$memories memories upright, fixed, pins to the logic" }]
 
 # keep-outs: no cell within the halo of a macro
 set intruders 0
@@ -241,11 +243,12 @@ if { $level == "aare_aclr" } {
   check channels [expr { $row_gap <= 12.0 + 1e-3 && $west_gap <= 12.0 + 1e-3 }] \
     [format "between the rows %.3f um, along the west edge %.3f um, at most 12" $row_gap $west_gap]
   if { $stage == "place" } {
+    set p3 [[$block findInst u_path3] getBBox]
     set logic 0
     foreach cell $cells {
       set box [$cell getBBox]
       set in_row_channel [expr { [$box yMin] >= [$p0 yMax] && [$box yMax] <= [$p1 yMin] &&
-        [$box xMax] <= [$p0 xMax] }]
+        ([$box xMax] <= [$p0 xMax] || [$box xMin] >= [$p3 xMin]) }]
       set in_west_strip [expr { [$box xMax] <= [$p0 xMin] }]
       if { ($in_row_channel || $in_west_strip) && ![is_repeater [$cell getMaster]] } {
         incr logic

@@ -35,6 +35,7 @@ export MACRO_PLACE_HALO     = 2 2
 export MACRO_ROWS_HALO_X    = 2
 export MACRO_ROWS_HALO_Y    = 2
 export TAPCELL_TCL          = $(FLOW_DIR)/scripts/tapcell.tcl
+export PRE_TAPCELL_TCL      = $(FLOW_DIR)/aare_aclr/channels.tcl
 export PDN_TCL              = $(FLOW_DIR)/aare_aclr/pdn.tcl
 export BUMP_PITCH           = 50.0
 export IO_PLACER_H          = M4
@@ -45,7 +46,7 @@ export SCAN_CHAINS      = 16
 export SCAN_CHAIN_MAX   = 500
 export SCAN_CHAIN_BASE  = 160
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
-export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/drop_partial_blockages.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/drop_blockages.tcl
 
 # placement
 export PLACE_DENSITY      ?= 0.55

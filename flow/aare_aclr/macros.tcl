@@ -70,10 +70,10 @@ place_at [lindex $masks 1] $column_b [expr { floor(($core_top - $mask_h) / 0.048
 place_at [lindex $logs 0] $column_c [expr { floor(($core_top - $ram_h) / 0.048) * 0.048 }] R0
 place_at [lindex $logs 1] $column_c [expr { ceil($core_y / 0.048) * 0.048 }] R0
 
-# the channels between the rows and along the west edge hold wires and repeaters only
+# keep the logic out of the channels between the rows and along the west edge
 set spine_x [expr { $west_x + $path_w }]
 foreach box [list \
     [list $core_x [expr { $south_y + $path_h }] $spine_x $north_y] \
     [list $core_x $core_y $west_x $core_top]] {
-  create_blockage -region $box -max_density 10
+  create_blockage -region $box
 }

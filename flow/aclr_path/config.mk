@@ -42,7 +42,7 @@ export SCAN_CHAINS      = 40
 export SCAN_CHAIN_BASE  = 0
 export SCAN_CHAIN_MAX   = 500
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
-export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/drop_partial_blockages.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/drop_blockages.tcl
 
 # placement
 export PLACE_DENSITY      ?= 0.68

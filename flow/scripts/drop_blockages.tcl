@@ -1,6 +1,5 @@
-# Partial blockages only steer global placement; legalisation rejects the fixed taps under them.
+# The floorplan's placement blockages only steer global placement: legalisation rejects the
+# fixed taps under them, and repair may put repeaters into the channels.
 foreach blockage [[ord::get_db_block] getBlockages] {
-  if { [$blockage getMaxDensity] > 0 } {
-    odb::dbBlockage_destroy $blockage
-  }
+  odb::dbBlockage_destroy $blockage
 }
