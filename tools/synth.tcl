@@ -75,3 +75,11 @@ foreach name [lsort -unique $macros] {
     puts $report [format "%-16s %s x %d" macro $name [llength [lsearch -all -exact $macros $name]]]
 }
 close $report
+
+# the specification's cap on SLVT cells at each level
+set slvt_limit [expr {[info exists env(SYNTH_SLVT_LIMIT)] ? $env(SYNTH_SLVT_LIMIT) : 32}]
+set slvt_share [expr {$cells ? 100.0 * $flavour(SL) / $cells : 0}]
+if {$slvt_share > $slvt_limit} {
+    file delete $out/$top.v
+    error [format "SLVT cells are %.1f%% of %d, over the limit of %s%%" $slvt_share $cells $slvt_limit]
+}
