@@ -17,8 +17,9 @@ module path_chacc (
   localparam int CHANNELS = aclr_pkg::CHANNELS;
   localparam int TERM_BITS = 33;
   localparam int PORT_BITS = TERM_BITS + 1;
-  localparam int LOW_BITS = 17;
-  localparam int MID_BITS = PORT_BITS - LOW_BITS;
+  localparam int LOW_BITS = 12;
+  localparam int MIDDLE_BITS = 11;
+  localparam int UPPER_BITS = PORT_BITS - LOW_BITS - MIDDLE_BITS;
   localparam int HIGH_BITS = 64 - PORT_BITS;
   localparam logic [15:0] RECT_WEIGHT = 16'h8000;
 
@@ -86,14 +87,16 @@ module path_chacc (
   logic [CHANNELS-1:0]       select_a;
   logic [CHANNELS-1:0]       select_b;
 
-  logic [CHANNELS-1:0][LOW_BITS-1:0]  low;
-  logic [CHANNELS-1:0][MID_BITS-1:0]  mid;
-  logic [CHANNELS-1:0][HIGH_BITS-1:0] high;
-  logic [CHANNELS-1:0]                carry_i;
-  logic [CHANNELS-1:0]                carry_j;
+  logic [CHANNELS-1:0][LOW_BITS-1:0]    low;
+  logic [CHANNELS-1:0][MIDDLE_BITS-1:0] middle;
+  logic [CHANNELS-1:0][UPPER_BITS-1:0]  upper;
+  logic [CHANNELS-1:0][HIGH_BITS-1:0]   high;
+  logic [CHANNELS-1:0]                  carry_low;
+  logic [CHANNELS-1:0]                  carry_middle;
+  logic [CHANNELS-1:0]                  carry_upper;
 
-  logic [9:0] valid;
-  logic [9:0] last;
+  logic [10:0] valid;
+  logic [10:0] last;
 
   // channel fields
   always_comb begin
@@ -278,7 +281,7 @@ module path_chacc (
     end
   end
 
-  // stages i to k: the channel sums in three parts, each taking the carry of the part
+  // stages i to l: the channel sums in four parts, each taking the carry of the part
   // below one cycle later, so a sum is complete only once the pipeline is empty
   always_ff @(posedge clk) begin
     for (int j = 0; j < CHANNELS; j++) begin
@@ -286,40 +289,46 @@ module path_chacc (
       addend = ({PORT_BITS{select_a[j]}} & port_a) | ({PORT_BITS{select_b[j]}} & PORT_BITS'(port_b));
       if (clear) begin
         low[j] <= '0;
-        mid[j] <= '0;
+        middle[j] <= '0;
+        upper[j] <= '0;
         high[j] <= '0;
-        carry_i[j] <= 1'b0;
-        carry_j[j] <= 1'b0;
+        carry_low[j] <= 1'b0;
+        carry_middle[j] <= 1'b0;
+        carry_upper[j] <= 1'b0;
       end else begin
-        {carry_i[j], low[j]} <= (LOW_BITS+1)'(low[j]) + (LOW_BITS+1)'(addend[LOW_BITS-1:0]);
-        {carry_j[j], mid[j]} <= (MID_BITS+1)'(mid[j]) + (MID_BITS+1)'(addend[PORT_BITS-1:LOW_BITS])
-                              + (MID_BITS+1)'(carry_i[j]);
-        high[j] <= high[j] + HIGH_BITS'(carry_j[j]);
+        {carry_low[j], low[j]} <= (LOW_BITS+1)'(low[j]) + (LOW_BITS+1)'(addend[LOW_BITS-1:0]);
+        {carry_middle[j], middle[j]} <= (MIDDLE_BITS+1)'(middle[j])
+                                      + (MIDDLE_BITS+1)'(addend[LOW_BITS +: MIDDLE_BITS])
+                                      + (MIDDLE_BITS+1)'(carry_low[j]);
+        {carry_upper[j], upper[j]} <= (UPPER_BITS+1)'(upper[j])
+                                    + (UPPER_BITS+1)'(addend[PORT_BITS-1 -: UPPER_BITS])
+                                    + (UPPER_BITS+1)'(carry_middle[j]);
+        high[j] <= high[j] + HIGH_BITS'(carry_upper[j]);
       end
     end
   end
 
   always_comb begin
     for (int j = 0; j < CHANNELS; j++) begin
-      power[j] = {high[j], mid[j], low[j]};
+      power[j] = {high[j], upper[j], middle[j], low[j]};
     end
   end
 
-  // valid and last marks beside the data, stages a to j
+  // valid and last marks beside the data, stages a to k
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       valid <= '0;
       last <= '0;
     end else begin
-      valid <= {valid[8:0], acc_valid};
-      last <= {last[8:0], acc_valid & acc_last};
+      valid <= {valid[9:0], acc_valid};
+      last <= {last[9:0], acc_valid & acc_last};
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       done <= 1'b0;
-    end else if (last[9]) begin
+    end else if (last[10]) begin
       done <= 1'b1;
     end
   end

@@ -70,6 +70,17 @@ module path_accum_tb;
     end
   end
 
+  // the channel sums stay still once done is set
+  logic [15:0][63:0] power_seen;
+  logic              done_seen = 1'b0;
+  always @(posedge clk) begin
+    if (power_done && done_seen && power !== power_seen) begin
+      fail("a channel sum changed after done");
+    end
+    power_seen <= power;
+    done_seen <= power_done;
+  end
+
   path_chacc_frames u_frames (
     .clk        (clk),
     .rst_n      (rst_n),
