@@ -70,9 +70,17 @@ module path_regs (
   logic        bin_wait;
   logic        bist_accepted;
   logic [31:0] status_word;
-  logic [31:0] read_word;
-  logic [31:0] channel_word;
+  logic [31:0] fixed_word;
   logic [63:0] power_word;
+  logic        answer;
+  logic        answer_read;
+  logic        answer_refused;
+  logic [2:0]  group;
+  logic [21:0] channel_pick;
+  logic [15:0] shape_pick;
+  logic [31:0] power_pick;
+  logic [31:0] fixed_pick;
+  logic [31:0] read_word;
 
   // who holds the memories
   assign measuring = run | streaming | updating;
@@ -182,36 +190,47 @@ module path_regs (
     end
   end
 
-  // read data
+  // read data in two steps: each group picks its word, then the group is chosen
   assign status_word = {26'b0, status_bist_fail, status_bist_done, status_refused, status_misalign, done, busy};
-  assign channel_word = {channel[bus_addr[3:0]][21], 10'b0, channel[bus_addr[3:0]][20:0]};
   assign power_word = power[bus_addr[4:1]];
 
   always_comb begin
-    read_word = '0;
-    if (hit_channel) begin
-      read_word = channel_word;
-    end else if (hit_shape) begin
-      read_word = {16'b0, shape[bus_addr[5:0]]};
-    end else if (hit_power) begin
-      read_word = bus_addr[0] ? power_word[63:32] : power_word[31:0];
+    case (bus_addr)
+      ADDR_ID:          fixed_word = ID;
+      ADDR_STATUS:      fixed_word = status_word;
+      ADDR_VIDEO:       fixed_word = {28'b0, video};
+      ADDR_BIST_RESULT: fixed_word = {19'b0, bist_result};
+      ADDR_FRAMES_DONE: fixed_word = {16'b0, frames_done};
+      default:          fixed_word = '0;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    group <= {hit_power, hit_shape, hit_channel};
+    channel_pick <= channel[bus_addr[3:0]];
+    shape_pick <= shape[bus_addr[5:0]];
+    power_pick <= bus_addr[0] ? power_word[63:32] : power_word[31:0];
+    fixed_pick <= fixed_word;
+  end
+
+  always_comb begin
+    if (group[0]) begin
+      read_word = {channel_pick[21], 10'b0, channel_pick[20:0]};
+    end else if (group[1]) begin
+      read_word = {16'b0, shape_pick};
+    end else if (group[2]) begin
+      read_word = power_pick;
     end else begin
-      case (bus_addr)
-        ADDR_ID:          read_word = ID;
-        ADDR_STATUS:      read_word = status_word;
-        ADDR_VIDEO:       read_word = {28'b0, video};
-        ADDR_BIST_RESULT: read_word = {19'b0, bist_result};
-        ADDR_FRAMES_DONE: read_word = {16'b0, frames_done};
-        default:          read_word = '0;
-      endcase
+      read_word = fixed_pick;
     end
   end
 
-  // bin reads wait for the statistics banks, everything else answers in the next cycle
+  // bin reads wait for the statistics banks, everything else answers two cycles on
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bin_wait <= 1'b0;
       bin_read <= 1'b0;
+      answer <= 1'b0;
       bus_ack <= 1'b0;
     end else begin
       bin_read <= bin_request & !bin_refused;
@@ -220,8 +239,14 @@ module path_regs (
       end else if (bin_valid) begin
         bin_wait <= 1'b0;
       end
-      bus_ack <= (bus_req & !(bin_request & !bin_refused)) | (bin_wait & bin_valid);
+      answer <= bus_req & !(bin_request & !bin_refused);
+      bus_ack <= answer | (bin_wait & bin_valid);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    answer_read <= read & !hit_bin;
+    answer_refused <= bin_refused;
   end
 
   always_ff @(posedge clk) begin
@@ -234,9 +259,9 @@ module path_regs (
   always_ff @(posedge clk) begin
     if (bin_wait) begin
       bus_rdata <= bin_data;
-    end else if (bin_refused) begin
+    end else if (answer_refused) begin
       bus_rdata <= REFUSED_DATA;
-    end else if (read) begin
+    end else if (answer_read) begin
       bus_rdata <= read_word;
     end else begin
       bus_rdata <= '0;
