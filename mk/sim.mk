@@ -76,5 +76,7 @@ bench-poppy:
 	cd $(TB_BUILD)/poppy && $(SIM_RUN) --timescale 1ns/1ps -I$(CURDIR)/tb --top-module tb_aare_aclr \
 		$(addprefix $(CURDIR)/,$(TB_RTL) $(TB_SOURCES)) +cases=$(CURDIR)/tests/cases \
 		$$(echo "+$(POPPY_RUN)" | sed 's/,/ +/g') +period_ns=$(TB_PERIOD_NS) > run.log 2>&1; \
-	grep -E "error|BENCH" $(TB_BUILD)/poppy/run.log | tail -n 20; \
-	[ "$$(grep -v -E '^(- |FIGURE )' $(TB_BUILD)/poppy/run.log | tail -n 1)" = "BENCH PASS" ]
+	status=$$?; cd $(CURDIR); \
+	grep -E "error|ERROR|BENCH" $(TB_BUILD)/poppy/run.log | sort | uniq -c | sort -rn | head -n 20; \
+	echo "exit $$status"; \
+	[ $$status = 0 ] && [ "$$(grep -v -E '^(- |FIGURE )' $(TB_BUILD)/poppy/run.log | tail -n 1)" = "BENCH PASS" ]

@@ -126,7 +126,9 @@ module tb_aare_aclr;
 
   // errors and random numbers
   int errors = 0;
+  int cycle = 0;
   logic [31:0] rng = 32'h2545_F491;
+  logic [31:0] noise = 32'h6C07_8965;
 
   function automatic logic [31:0] random32();
     rng ^= rng << 13;
@@ -203,7 +205,6 @@ module tb_aare_aclr;
   // as the specification defines it. After rst_n the bench drops ddc_valid
   // for one cycle so that the index it counts cannot depend on when the core
   // leaves reset.
-  int cycle = 0;
   logic [31:0] index = 32'h0;
   bit index_known = 1'b0;
   bit last_valid = 1'b0;
@@ -215,7 +216,6 @@ module tb_aare_aclr;
   int window_length = 0;
   int origin_cycle = 0;
   real origin_time = 0.0;
-  logic [31:0] noise = 32'h6C07_8965;
   logic [223:0] stim [0:MAX_STIM-1];
 
   // interrupt monitor
