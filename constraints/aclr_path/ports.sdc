@@ -9,12 +9,13 @@ if {![info exists port_drivers] || $port_drivers} {
 set_load 3.0 $data_outputs
 
 # budgets against the top
-# every port path between the levels is flop, wire, flop, and 678 ps less 20 ps of setup
-# uncertainty leaves 658 ps for it. the top takes 420 ps: clock-to-output or setup of its own
-# register, the repeated wire through the channel to the interface corner, and up to 120 ps
-# of skew between the two clock trees. the partition keeps 238 ps for the port buffer, the
-# wire to its pin register and that register's setup or clock-to-output. hold counts from
-# the mean clock arrival, with no credit for the top's wire.
+# each port path between the levels is flop, wire, flop within one 678 ps cycle, of which
+# the setup uncertainty takes 20 ps. the top takes 420 ps: its register's clock-to-output or
+# setup (about 80 ps at SS), 220 ps for the repeated wire through the channel to the
+# interface corner, and the 120 ps of skew allowed across partition ports. the partition
+# keeps 238 ps for the port buffer, the wire to its pin register and that register's setup
+# or clock-to-output, about 150 ps at SS. hold counts from the mean clock arrival, with no
+# credit for the top's wire.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 420 $data_inputs
