@@ -32,16 +32,41 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.678, "target_ns": 0.678},
-    {"port": "ctrl_clk", "period_ns": 8.138, "target_ns": 8.138}
+    {
+      "port": "clk",
+      "period_ns": 0.678,
+      "target_ns": 0.678
+    },
+    {
+      "port": "ctrl_clk",
+      "period_ns": 8.138,
+      "target_ns": 8.138
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ctrl_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ctrl_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "tb_aare_aclr",
-    "files": ["tb/aclr_reg_port.sv", "tb/tb_aare_aclr.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/aclr_reg_port.sv",
+      "tb/tb_aare_aclr.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -61,9 +86,29 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/datapath.py",
-  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeregfile_128x64", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeregfile_128x64",
+    "fakeregfile_64x64",
+    "aclr_path"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/aare_aclr/config.mk", "sdc": ["constraints/aare_aclr/func.sdc"]},
-  "goal": {"figure": "bench_frame_cycles", "claimed": 512},
-  "lineage": {"kind": "own", "documents": ["doc/specification.rst", "doc/interface.rst"]}
+  "flow": {
+    "config": "flow/aare_aclr/config.mk",
+    "sdc": [
+      "constraints/aare_aclr/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_frame_cycles",
+    "claimed": 512
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "doc/specification.rst",
+      "doc/interface.rst"
+    ]
+  }
 }
