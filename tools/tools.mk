@@ -54,8 +54,10 @@ endef
 equiv_run = cd "$$(realpath $(2))" && $(EQCHECK) --config $(1)/equiv.yaml >$(1)/equiv.out 2>&1; status=$$?; \
 	tail -n 3 $(1)/equiv.out; echo "equivalence exit $$status" >$(1)/equiv.status; exit $$status
 
-# layout: the flow runs on laypnr, fed the synthesized netlist
+# layout: the flow runs on laypnr, fed the synthesized netlist; own scripts run as
+# $(PNR_SCRIPT) SCRIPT.tcl
 PNR_FLOW_VARS = OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(TOOL_THREADS)
+PNR_SCRIPT = $(LAYPNR) -exit -threads $(TOOL_THREADS)
 
 # simulation
 SIM_RUN = $(POPPY) sim --threads $(TOOL_THREADS)
