@@ -89,9 +89,9 @@ pnr_report = mkdir -p $(PNR_BUILD)/$(1)/report; \
 
 .PHONY: report-path report-top
 report-path:
-	@$(call pnr_report,aclr_path,$(PATH_LIBS),func shift,M6)
+	@$(call pnr_report,aclr_path,$(PATH_LIBS),$(basename $(notdir $(wildcard $(addprefix constraints/aclr_path/,func.sdc mbist.sdc shift.sdc)))),M6)
 report-top:
-	@$(call pnr_report,aare_aclr,$(TOP_LIBS) $(call pnr_results,aclr_path)/aclr_path_slow.lib,func mbist shift,M7)
+	@$(call pnr_report,aare_aclr,$(TOP_LIBS) $(call pnr_results,aclr_path)/aclr_path_slow.lib,$(basename $(notdir $(wildcard $(addprefix constraints/aare_aclr/,func.sdc mbist.sdc shift.sdc)))),M7)
 
 # pictures of each level's latest placed or floorplanned design
 PICTURE_STAGE ?= 3_place
