@@ -114,21 +114,21 @@ picture:
 	done
 
 # the floorplan and scan targets held on each level's floorplan and placed design
-pnr_check = for stage in floorplan place; do \
+pnr_check = failed=0; for stage in floorplan place; do \
     odb=$(call pnr_results,$(1))/2_floorplan.odb; [ $$stage = place ] && odb=$(call pnr_results,$(1))/3_place.odb; \
     CHECK_LEVEL=$(1) CHECK_STAGE=$$stage CHECK_ODB=$$odb CHECK_LIMITS=signoff/$(1).limits.toml \
     SCAN_CHAINS=$(2) SCAN_CHAIN_BASE=$(3) \
-      $(LAYPNR) -exit scripts/check_layout.tcl > $(PNR_BUILD)/$(1)/check_$$stage.log 2>&1; \
-    status=$$?; grep -h "^pass\|^FAIL\|passed, " $(PNR_BUILD)/$(1)/check_$$stage.log; \
-    [ $$status = 0 ] || exit 1; \
-  done
+      $(LAYPNR) -exit scripts/check_layout.tcl > $(PNR_BUILD)/$(1)/check_$$stage.log 2>&1 || failed=1; \
+    grep -h "^pass\|^FAIL\|passed, " $(PNR_BUILD)/$(1)/check_$$stage.log; \
+  done; exit $$failed
 
+include flow/scan.mk
 .PHONY: check-layout check-layout-path check-layout-top
 check-layout: check-layout-path check-layout-top
 check-layout-path:
-	@$(call pnr_check,aclr_path,40,0)
+	@$(call pnr_check,aclr_path,$(PATH_SCAN_CHAINS),0)
 check-layout-top:
-	@$(call pnr_check,aare_aclr,16,160)
+	@$(call pnr_check,aare_aclr,$(TOP_SCAN_CHAINS),$(TOP_SCAN_BASE))
 
 # the bumps as signoff's power sources, from the top's grid
 .PHONY: bumps

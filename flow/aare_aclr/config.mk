@@ -42,9 +42,10 @@ export IO_PLACER_H          = M4
 export IO_PLACER_V          = M5
 
 # scan: the top's own chains follow the partitions' on the scan ports
-export SCAN_CHAINS      = 16
+include $(FLOW_DIR)/scan.mk
+export SCAN_CHAINS     := $(TOP_SCAN_CHAINS)
+export SCAN_CHAIN_BASE := $(TOP_SCAN_BASE)
 export SCAN_CHAIN_MAX   = 500
-export SCAN_CHAIN_BASE  = 160
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/drop_blockages.tcl
 

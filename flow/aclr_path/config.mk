@@ -8,7 +8,7 @@ PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
 # netlist and constraints
 export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/aclr_path/aclr_path.v
 export VERILOG_FILES       ?= $(SYNTH_NETLIST_FILES)
-export SDC_FILE            ?= $(PROJECT_DIR)/constraints/aclr_path.sdc
+export SDC_FILE            ?= $(PROJECT_DIR)/constraints/aclr_path/func.sdc
 export FLOW_SDC_FILE       := $(SDC_FILE)
 
 # libraries
@@ -38,7 +38,8 @@ export IO_PLACER_H          = M4
 export IO_PLACER_V          = M5
 
 # scan
-export SCAN_CHAINS      = 40
+include $(FLOW_DIR)/scan.mk
+export SCAN_CHAINS     := $(PATH_SCAN_CHAINS)
 export SCAN_CHAIN_BASE  = 0
 export SCAN_CHAIN_MAX   = 500
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl

@@ -178,16 +178,24 @@ proc scan_stitch_chains { chain_count chain_max first_port } {
         lappend members [lindex $item 1]
       }
 
-      # the chain ends at whichever of its two ends lies nearer its output pin
+      # Turn the chain on its curve so that it ends at its flop nearest the scan pins and
+      # starts at the next one; the jump between the curve's two ends lies inside the chain.
       set out_port [$block findBTerm "scan_out\[$scan_in_index\]"]
-      if { [$out_port getFirstPinLocation] != "" } {
-        lassign [$out_port getFirstPinLocation] found pin_x pin_y
-        lassign [[lindex $members 0] getLocation] head_x head_y
-        lassign [[lindex $members end] getLocation] tail_x tail_y
-        if { $found && abs($head_x - $pin_x) + abs($head_y - $pin_y) <
-             abs($tail_x - $pin_x) + abs($tail_y - $pin_y) } {
-          set members [lreverse $members]
+      lassign [$out_port getFirstPinLocation] found pin_x pin_y
+      if { $found == 1 } {
+        set nearest 0
+        set best -1
+        set index 0
+        foreach inst $members {
+          lassign [$inst getLocation] x y
+          set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
+          if { $best < 0 || $distance < $best } {
+            set best $distance
+            set nearest $index
+          }
+          incr index
         }
+        set members [concat [lrange $members [expr { $nearest + 1 }] end] [lrange $members 0 $nearest]]
       }
 
       # a synchronizer's first stage never ends a chain
