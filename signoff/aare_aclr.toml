@@ -1,6 +1,5 @@
 include = "signoff/aare_aclr.limits.toml"
 design = "design.json"
-patience = 3
 
 [files]
 synth = "build/synth/aare_aclr/aare_aclr.v"
