@@ -1,4 +1,4 @@
-include = "signoff/aare_aclr.limits.toml"
+include = ["signoff/aare_aclr.limits.toml", "signoff/aare_aclr.bumps.toml"]
 design = "design.json"
 
 [files]
