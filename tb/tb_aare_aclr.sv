@@ -533,6 +533,15 @@ module tb_aare_aclr;
     schedule_at(index + 32'(lead), use_window);
   endtask
 
+  function automatic logic [31:0] setup_top_value(input logic [15:0] address, input logic [31:0] fallback);
+    logic [31:0] value;
+    value = fallback;
+    for (int i = 0; i < setup_count; i++)
+      if (setup_lines[i][47:32] == address)
+        value = setup_lines[i][31:0];
+    return value;
+  endfunction
+
   // last value the setup gives a partition register, directly or by broadcast
   function automatic logic [31:0] setup_value(input int path, input logic [15:0] address,
                                               input logic [31:0] fallback);

@@ -87,6 +87,8 @@ task automatic test_channels();
   bring_up();
   load_case("rect");
   apply_setup();
+  if ((setup_top_value(MASK_CONFIG, 32'h1) & 32'h7F) == 32'h1)
+    write_reg(MASK_CONFIG, setup_top_value(MASK_CONFIG, 32'h1) & ~32'h7F);
   measure("rect");
   reset_all(reset_min);
   wait_stream();
@@ -475,7 +477,7 @@ task automatic test_abort();
   logic [31:0] log_before [0:15];
   logic [31:0] start_index;
   logic [15:0] address;
-  int offsets [0:3];
+  int offsets [0:4];
   bit seen;
 
   bring_up();
@@ -505,12 +507,13 @@ task automatic test_abort();
   finish_measurement("ddc_valid gap");
   wait_stream();
 
-  // CONTROL.ABORT at several phases of the run
-  offsets[0] = 40 + random_below(200);
-  offsets[1] = 512 + 300 + random_below(200);
-  offsets[2] = 512 * case_warmup + random_below(64);
-  offsets[3] = stim_count - 1 - random_below(64);
-  for (int i = 0; i < 4; i++) begin
+  // CONTROL.ABORT while waiting for the origin and at several phases of the run
+  offsets[0] = -300;
+  offsets[1] = 40 + random_below(200);
+  offsets[2] = 512 + 300 + random_below(200);
+  offsets[3] = 512 * case_warmup + random_below(64);
+  offsets[4] = stim_count - 1 - random_below(64);
+  for (int i = 0; i < 5; i++) begin
     schedule_start(500 + random_below(512), 1'b1);
     wait_index(origin + 32'(offsets[i]) - 32'd40);
     done_not_before = 0;
@@ -539,6 +542,22 @@ task automatic test_abort();
   expect_reg(STATUS, 32'h4, 32'h0000_002F, "ABORT with nothing running");
   finish_measurement("immediate start");
 
+  // immediate start while ddc_valid is low
+  gap_cycles = 400;
+  wait_cycles(4);
+  done_not_before = 0;
+  write_reg(CONTROL, START);
+  meas_count++;
+  read_reg(ORIGIN, data);
+  if (data > 32'd1000)
+    fail($sformatf("immediate start in a gap: ORIGIN %0d", data));
+  write_reg(CONTROL, ABORT);
+  wait_done(40000, seen);
+  if (seen)
+    check_status(4'h0, 1'b0, "immediate start in a gap");
+  finish_measurement("immediate start in a gap");
+  wait_stream();
+
   measure("after aborts");
 endtask
 
@@ -551,6 +570,11 @@ task automatic test_readout();
   logic [31:0] index_before;
   logic [15:0] coef_address;
   logic [15:0] mask_address;
+  logic [31:0] count;
+  logic [31:0] status;
+  int start_cycle;
+  int polls;
+  bit busy_seen;
   int channel_number;
   bit seen;
 
@@ -580,6 +604,8 @@ task automatic test_readout();
   write_reg(mask_address, ~mask_limit);
   write_reg(COEF_FILL, 32'h0008_1234);
   expect_reg(LOG + 16'd5, 32'hFFFF_FFFF, 32'hFFFF_FFFF, "LOG in a run");
+  expect_reg(mask_address + 16'd1, 32'hFFFF_FFFF, 32'hFFFF_FFFF, "MASK_SEG in a run");
+  write_reg(MASK_FILL, 32'h0000_0011);
   write_reg(path_reg(1, P_CHANNEL + 16'(channel_number)), ~channel);
   write_reg(BROADCAST + P_SHAPE + 16'd7, 32'h1111);
   write_reg(CONTROL, BIST_START);
@@ -612,6 +638,43 @@ task automatic test_readout();
   finish_measurement("refused requests in a run");
   for (int path = 0; path < 4; path++)
     expect_reg(path_reg(path, P_STATUS), 32'h0, 32'h3C, $sformatf("path %0d STATUS cleared", path));
+
+  // accesses that wait for a fill
+  write_reg(COEF_FILL, 32'h0002_1357);
+  expect_reg(STATUS, 32'h200, 32'h220, "FILL_BUSY in a coefficient fill");
+  expect_reg(COEF + 16'd2048 + 16'd77, 32'h1357, 32'hFFFF, "COEF read behind a fill");
+  write_reg(MASK_FILL_LIMIT, 32'h0BAD_F00D);
+  write_reg(MASK_FILL, 32'h0000_0013);
+  expect_reg(MASK_LIMIT + 16'd200, 32'h0BAD_F00D, 32'hFFFF_FFFF, "MASK_LIMIT read behind a fill");
+  expect_reg(MASK_LIMIT + 16'd201, 32'h13, 32'h1F, "MASK_SEG read behind a fill");
+  write_reg(COEF_FILL, 32'h000F_0002);
+  expect_reg(COEF + 16'd5119, 32'h0002, 32'hFFFF, "COEF after a fill of every tap");
+
+  // a START behind a fill is served once the fill has ended: never RUNNING and FILL_BUSY at once
+  read_reg(MEAS_COUNT, count);
+  write_reg(COEF_FILL, 32'h0001_0777);
+  done_not_before = 0;
+  start_cycle = cycle;
+  write_reg(CONTROL, START);
+  meas_count++;
+  polls = 0;
+  busy_seen = 1'b0;
+  do begin
+    read_reg(STATUS, status);
+    polls++;
+    if (status[FILL_BUSY] === 1'b1)
+      busy_seen = 1'b1;
+    if (status[FILL_BUSY] === 1'b1 && status[RUNNING] === 1'b1)
+      fail("START served while a fill was running");
+  end while (status[FILL_BUSY] === 1'b1 && polls < 100);
+  $display("START behind a fill: written in %0d cycles, fill %0s at the first STATUS read",
+           cycle - start_cycle, busy_seen ? "still running" : "over");
+  expect_reg(MEAS_COUNT, count + 1, 32'hFFFF_FFFF, "MEAS_COUNT after a START behind a fill");
+  write_reg(CONTROL, ABORT);
+  wait_done(40000, seen);
+  expect_reg(STATUS, 32'h4, 32'h0000_023F, "START behind a fill, aborted");
+  expect_reg(COEF + 16'd1029, 32'h0777, 32'hFFFF, "COEF after a fill of tap 1");
+  finish_measurement("START behind a fill");
 
   // START, COEF read and a second BIST_START while the top BIST runs
   write_reg(CONTROL, BIST_START);
