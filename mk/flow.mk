@@ -57,7 +57,7 @@ $(PATH_ABSTRACT): $(call pnr_results,aclr_path)/3_place.odb $(PNR_PATH_SDC)
 	  ABSTRACT_LIBS="$$libs" ABSTRACT_CORNER=$$corner ABSTRACT_ODB=$< \
 	  ABSTRACT_SDC=$(abspath $(PNR_PATH_SDC)) ABSTRACT_DIR=$(@D) \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	    $(LAYPNR) -exit -threads $(TOOL_THREADS) flow/scripts/abstract.tcl \
+	    $(PNR_SCRIPT) flow/scripts/abstract.tcl \
 	    > $(PNR_BUILD)/aclr_path/abstract_$$corner.log 2>&1 || exit 1; \
 	done
 abstract-path: $(PATH_ABSTRACT)
@@ -82,7 +82,7 @@ pnr_report = mkdir -p $(PNR_BUILD)/$(1)/report; \
     REPORT_LIBS='$(2)' REPORT_ODB=$(call pnr_results,$(1))/3_place.odb \
     REPORT_SDC=$(abspath constraints/$(1)/$$mode.sdc) REPORT_MODE=$$mode REPORT_TOP_LAYER=$(4) \
     REPORT_DIR=$(PNR_BUILD)/$(1)/report PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-      $(LAYPNR) -exit -threads $(TOOL_THREADS) flow/scripts/report_place.tcl \
+      $(PNR_SCRIPT) flow/scripts/report_place.tcl \
       > $(PNR_BUILD)/$(1)/report/$$mode.log 2>&1 || exit 1; \
     grep -h "^$$mode: wns" $(PNR_BUILD)/$(1)/report/$$mode.log; \
   done
@@ -106,7 +106,7 @@ picture:
 	  results=$(PNR_BUILD)/$$level/results/asap7/$$level/base; \
 	  [ -f $$results/$(PICTURE_STAGE).odb ] || continue; \
 	  PICTURE_ODB=$$results/$(PICTURE_STAGE).odb PICTURE_DEF=$(PNR_BUILD)/$$level/$(PICTURE_STAGE).def \
-	    $(LAYPNR) -exit flow/scripts/write_def.tcl > $(PNR_BUILD)/$$level/picture.log 2>&1 || exit 1; \
+	    $(PNR_SCRIPT) flow/scripts/write_def.tcl > $(PNR_BUILD)/$$level/picture.log 2>&1 || exit 1; \
 	  PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(PNR_BUILD)/$$level/$(PICTURE_STAGE).def \
 	    PICTURE_PNG=$(PNR_BUILD)/$$level/$(PICTURE_STAGE).png QT_QPA_PLATFORM=offscreen \
 	    openroad -gui -exit -threads $(TOOL_THREADS) flow/scripts/picture.tcl >> $(PNR_BUILD)/$$level/picture.log 2>&1 || exit 1; \
@@ -118,7 +118,7 @@ pnr_check = failed=0; for stage in floorplan place; do \
     odb=$(call pnr_results,$(1))/2_floorplan.odb; [ $$stage = place ] && odb=$(call pnr_results,$(1))/3_place.odb; \
     CHECK_LEVEL=$(1) CHECK_STAGE=$$stage CHECK_ODB=$$odb CHECK_LIMITS=signoff/$(1).limits.toml \
     SCAN_CHAINS=$(2) SCAN_CHAIN_BASE=$(3) \
-      $(LAYPNR) -exit scripts/check_layout.tcl > $(PNR_BUILD)/$(1)/check_$$stage.log 2>&1 || failed=1; \
+      $(PNR_SCRIPT) scripts/check_layout.tcl > $(PNR_BUILD)/$(1)/check_$$stage.log 2>&1 || failed=1; \
     grep -h "^pass\|^FAIL\|passed, " $(PNR_BUILD)/$(1)/check_$$stage.log; \
   done; exit $$failed
 
@@ -134,5 +134,5 @@ check-layout-top:
 .PHONY: bumps
 bumps:
 	PICTURE_ODB=$(call pnr_results,aare_aclr)/2_floorplan.odb PICTURE_DEF=$(PNR_BUILD)/aare_aclr/2_floorplan.def \
-	  $(LAYPNR) -exit flow/scripts/write_def.tcl > $(PNR_BUILD)/aare_aclr/bumps.log 2>&1
+	  $(PNR_SCRIPT) flow/scripts/write_def.tcl > $(PNR_BUILD)/aare_aclr/bumps.log 2>&1
 	python3 scripts/bumps.py --pitch 50 $(PNR_BUILD)/aare_aclr/2_floorplan.def signoff/aare_aclr.bumps.toml

@@ -1,10 +1,4 @@
 #!/usr/bin/env python3
-"""Write the bump feed points of the top's grid as signoff power sources.
-
-The bumps stand on a checkerboard of VDD and VSS at the given pitch, centred on
-the die as the top's power grid script places them. Each bump feeds the M9
-strap of its own net under its pad, at four points along the strap.
-"""
 import argparse
 import re
 import sys
@@ -46,7 +40,9 @@ def read_def(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    # the bumps stand on a checkerboard centred on the die, as the top's grid script has them,
+    # and each feeds the M9 strap of its own net under its pad
+    parser = argparse.ArgumentParser(description="bump feed points of the top's grid as power sources")
     parser.add_argument("def_file")
     parser.add_argument("output")
     parser.add_argument("--pitch", type=float, default=50.0)

@@ -1,6 +1,3 @@
-# Holds a floorplanned or placed level to its floorplan and scan targets. Reads CHECK_ODB,
-# CHECK_LEVEL (aclr_path or aare_aclr), CHECK_STAGE (floorplan or place) and CHECK_LIMITS.
-
 set level $::env(CHECK_LEVEL)
 set stage $::env(CHECK_STAGE)
 read_db $::env(CHECK_ODB)
