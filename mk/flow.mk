@@ -48,10 +48,13 @@ route-path:
 	@$(call pnr_input,aclr_path,$(PNR_PATH_NETLIST),$(PNR_PATH_SDC))
 	$(call pnr_flow,aclr_path,$(PNR_PATH_NETLIST),$(PNR_PATH_SDC)) route
 
-# the partition's LEF and timing views for the top, from its placed design, one corner a run
+# The partition's LEF and timing views for the top, from its placed design, one corner a run.
+# The top's clock tree needs views from after the partition's own (PATH_ABSTRACT_STAGE=4_cts),
+# or its clock pin carries the load of every register.
+PATH_ABSTRACT_STAGE ?= 3_place
 PNR_SLOW_LIBS  = $(PATH_LIBS)
 PNR_FAST_LIBS  = $(subst _SS_,_FF_,$(PATH_LIBS))
-$(PATH_ABSTRACT): $(call pnr_results,aclr_path)/3_place.odb $(PNR_PATH_SDC)
+$(PATH_ABSTRACT): $(call pnr_results,aclr_path)/$(PATH_ABSTRACT_STAGE).odb $(PNR_PATH_SDC)
 	for corner in slow fast; do \
 	  libs='$(PNR_SLOW_LIBS)'; [ $$corner = fast ] && libs='$(PNR_FAST_LIBS)'; \
 	  ABSTRACT_LIBS="$$libs" ABSTRACT_CORNER=$$corner ABSTRACT_ODB=$< \

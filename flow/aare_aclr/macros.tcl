@@ -17,9 +17,13 @@ proc macros_of { master pattern } {
   return $names
 }
 
-# on the 0.048 um grid that the partition's pins and the top's tracks share, rounded up in x
-proc place_at { name x y orientation } {
-  set x [expr { ceil($x / 0.048 - 1e-6) * 0.048 }]
+# On the 0.048 um grid that the partition's pins and the top's tracks share, rounded up in x.
+# A macro that stands back to back with its neighbour takes its x exactly, since a sliver
+# between the two breaks spacing.
+proc place_at { name x y orientation { abut 0 } } {
+  if { !$abut } {
+    set x [expr { ceil($x / 0.048 - 1e-6) * 0.048 }]
+  }
   set y [expr { round($y / 0.048) * 0.048 }]
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
   [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
@@ -38,9 +42,14 @@ set west_x $::env(TOP_CHANNEL)
 set east_x [expr { $west_x + $path_w + $::env(TOP_SPINE) }]
 set south_y [expr { ceil($core_y / 0.048) * 0.048 }]
 set north_y [expr { $south_y + $path_h + $::env(TOP_CHANNEL) }]
+# Mirroring moves a pin by twice its layer's track offset (0.012 um on M4 and M5), so a copy
+# mirrored across x sits 0.024 um lower and one mirrored across y 0.024 um further east.
 foreach name $paths x [list $west_x $west_x $east_x $east_x] y [list $south_y $north_y $north_y $south_y] \
     orientation {R0 MX R180 MY} {
-  place_at $name $x $y $orientation
+  set x [expr { ceil($x / 0.048 - 1e-6) * 0.048 + ($orientation in {MY R180} ? 0.024 : 0) }]
+  set y [expr { round($y / 0.048) * 0.048 - ($orientation in {MX R180} ? 0.024 : 0) }]
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+  [$block findInst $name] setPlacementStatus FIRM
 }
 
 # spine: two coefficient columns back to back with the mask RAMs at their north ends,
@@ -60,13 +69,15 @@ set logs [macros_of fakeram_256x128 *log*]
 if { [llength $coefficients] != 4 || [llength $masks] != 2 || [llength $logs] != 2 } {
   utl::error FLW 933 "The spine needs 4 coefficient, 2 mask and 2 log RAMs."
 }
+# 1 um between the north and south RAMs keeps the pins at their ends apart
+set gap 1.0
 lassign $coefficients north_a north_b south_a south_b
-place_at $north_a $column_a $centre_y R0
-place_at $north_b $column_b $centre_y MY
-place_at $south_a $column_a [expr { $centre_y - $ram_h }] R0
-place_at $south_b $column_b [expr { $centre_y - $ram_h }] MY
+place_at $north_a $column_a [expr { $centre_y + $gap / 2 }] R0
+place_at $north_b $column_b [expr { $centre_y + $gap / 2 }] MY 1
+place_at $south_a $column_a [expr { $centre_y - $gap / 2 - $ram_h }] R0
+place_at $south_b $column_b [expr { $centre_y - $gap / 2 - $ram_h }] MY 1
 place_at [lindex $masks 0] $column_a [expr { floor(($core_top - $mask_h) / 0.048) * 0.048 }] R0
-place_at [lindex $masks 1] $column_b [expr { floor(($core_top - $mask_h) / 0.048) * 0.048 }] MY
+place_at [lindex $masks 1] $column_b [expr { floor(($core_top - $mask_h) / 0.048) * 0.048 }] MY 1
 place_at [lindex $logs 0] $column_c [expr { floor(($core_top - $ram_h) / 0.048) * 0.048 }] R0
 place_at [lindex $logs 1] $column_c [expr { ceil($core_y / 0.048) * 0.048 }] R0
 

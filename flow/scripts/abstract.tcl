@@ -9,6 +9,9 @@ set ::port_drivers 0
 read_sdc $::env(ABSTRACT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
+if { [string match "4_*" [file tail $::env(ABSTRACT_ODB)]] } {
+  set_propagated_clock [all_clocks]
+}
 set_clock_latency -source 0 [all_clocks]
 
 set name [[ord::get_db_block] getName]
