@@ -5,6 +5,7 @@ PNR_PATH_NETLIST ?= $(BUILD)/synth/aclr_path/aclr_path.v
 PNR_TOP_NETLIST  ?= $(BUILD)/synth/aare_aclr/aare_aclr.v
 PNR_PATH_SDC     ?= constraints/aclr_path/func.sdc
 PNR_TOP_SDC      ?= constraints/aare_aclr/func.sdc
+include flow/scan.mk
 
 # The platform sets DONT_USE_CELLS itself, so the whole list goes on the command line.
 PNR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
@@ -125,7 +126,6 @@ pnr_check = failed=0; for stage in floorplan place; do \
     grep -h "^pass\|^FAIL\|passed, " $(PNR_BUILD)/$(1)/check_$$stage.log; \
   done; exit $$failed
 
-include flow/scan.mk
 .PHONY: check-layout check-layout-path check-layout-top
 check-layout: check-layout-path check-layout-top
 check-layout-path:
