@@ -11,7 +11,7 @@ set stem $::env(REPORT_DIR)/$::env(REPORT_MODE)
 report_tns > $stem.tns.rpt
 report_wns > $stem.wns.rpt
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $stem.paths.rpt
-report_failing_paths -format tsv -max_count 200 -file $stem.failing.tsv
+report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 -format end > $stem.ends.rpt
 puts "$::env(REPORT_MODE): [string trim [read [open $stem.wns.rpt]]], [string trim [read [open $stem.tns.rpt]]]"
 
 # congestion of a trial route in the functional mode
