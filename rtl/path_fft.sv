@@ -20,7 +20,7 @@ module path_fft (
 );
 
   localparam int STAGES = 9;
-  localparam int ROTATION_CYCLES = 3;
+  localparam int ROTATION_CYCLES = 4;
 
   logic                       mark_in;
   logic [63:0]                x_in;
@@ -33,10 +33,11 @@ module path_fft (
   logic                       stage_mark_out [STAGES];
   logic [63:0]                stage_y [STAGES];
 
-  logic [31:0]                next_twiddle_512;
-  logic [31:0]                next_twiddle_128;
-  logic [31:0]                next_twiddle_32;
-  logic [31:0]                next_twiddle_1024;
+  logic [1:0]                 next_quadrant [4];
+  logic [7:0]                 next_index [4];
+  logic [7:0]                 index [4];
+  logic [68:0]                twiddle [4];
+  logic [8:0]                 final_position;
   logic [63:0]                rotated [4];
   logic [ROTATION_CYCLES-1:0] rotation_marks [4];
 
@@ -133,42 +134,77 @@ module path_fft (
     end
   end
 
-  // twiddles of the data that enters y of the second butterfly next cycle
-  path_fft_twiddle_512 u_twiddle_512 (
-    .address(stage_position[1] - 9'd128),
-    .value  (next_twiddle_512)
-  );
+  // Twiddles of the data that leaves y of the second butterfly of a pair in
+  // the next cycle, at position a of its block of L (a runs L/4 behind the
+  // butterfly's own position). W(L, e) is (-j)^quadrant W(1024, index): the
+  // quadrant goes to each rotator a cycle ahead, and the index register
+  // addresses one table for both lanes, whose codes come with the data.
+  for (genvar pair = 0; pair < 3; pair++) begin : g_exponent
+    localparam int QUARTER_BITS = 7 - 2 * pair;
 
-  path_fft_twiddle_128 u_twiddle_128 (
-    .address(7'(stage_position[3] - 9'd32)),
-    .value  (next_twiddle_128)
-  );
+    logic [QUARTER_BITS-1:0] n;
+    logic [1:0]              part;
+    logic [QUARTER_BITS+1:0] exponent;
 
-  path_fft_twiddle_32 u_twiddle_32 (
-    .address(5'(stage_position[5] - 9'd8)),
-    .value  (next_twiddle_32)
-  );
+    assign n = stage_position[2 * pair + 1][QUARTER_BITS-1:0];
+    assign part = stage_position[2 * pair + 1][QUARTER_BITS +: 2] - 2'd1;
+
+    // e is 0, 2n, n or 3n by quarter
+    always_comb begin
+      case (part)
+        2'd1: exponent = {1'b0, n, 1'b0};
+        2'd2: exponent = (QUARTER_BITS + 2)'(n);
+        2'd3: exponent = (QUARTER_BITS + 2)'(n) + {1'b0, n, 1'b0};
+        default: exponent = '0;
+      endcase
+    end
+
+    assign next_quadrant[pair] = exponent[QUARTER_BITS +: 2];
+    assign next_index[pair] = {exponent[QUARTER_BITS-1:0], (8 - QUARTER_BITS)'(0)};
+  end
+
+  // output position q carries bin bitrev9(q): e = bitrev9(q), q a cycle behind
+  assign final_position = stage_position[8] - 9'd1;
+  assign next_quadrant[3] = {1'b0, final_position[0]};
+
+  for (genvar b = 0; b < 8; b++) begin : g_final_index
+    assign next_index[3][b] = final_position[8 - b];
+  end
+
+  for (genvar number = 0; number < 4; number++) begin : g_table
+    always_ff @(posedge clk) begin
+      index[number] <= next_index[number];
+    end
+
+    path_fft_twiddle u_twiddle (
+      .index(index[number]),
+      .code (twiddle[number])
+    );
+  end
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_rotation
     path_fft_rotator u_rotator_512 (
-      .clk         (clk),
-      .next_twiddle(next_twiddle_512),
-      .x           (stage_y[1][32 * lane +: 32]),
-      .y           (rotated[0][32 * lane +: 32])
+      .clk          (clk),
+      .next_quadrant(next_quadrant[0]),
+      .twiddle      (twiddle[0]),
+      .x            (stage_y[1][32 * lane +: 32]),
+      .y            (rotated[0][32 * lane +: 32])
     );
 
     path_fft_rotator u_rotator_128 (
-      .clk         (clk),
-      .next_twiddle(next_twiddle_128),
-      .x           (stage_y[3][32 * lane +: 32]),
-      .y           (rotated[1][32 * lane +: 32])
+      .clk          (clk),
+      .next_quadrant(next_quadrant[1]),
+      .twiddle      (twiddle[1]),
+      .x            (stage_y[3][32 * lane +: 32]),
+      .y            (rotated[1][32 * lane +: 32])
     );
 
     path_fft_rotator u_rotator_32 (
-      .clk         (clk),
-      .next_twiddle(next_twiddle_32),
-      .x           (stage_y[5][32 * lane +: 32]),
-      .y           (rotated[2][32 * lane +: 32])
+      .clk          (clk),
+      .next_quadrant(next_quadrant[2]),
+      .twiddle      (twiddle[2]),
+      .x            (stage_y[5][32 * lane +: 32]),
+      .y            (rotated[2][32 * lane +: 32])
     );
 
     path_fft_rotator_eighth u_rotator_8 (
@@ -191,16 +227,12 @@ module path_fft (
   end
 
   // lane 1 by W(1024, k), lane 0 waits alongside
-  path_fft_twiddle_1024 u_twiddle_1024 (
-    .address(stage_position[8] - 9'd1),
-    .value  (next_twiddle_1024)
-  );
-
   path_fft_rotator u_rotator_1024 (
-    .clk         (clk),
-    .next_twiddle(next_twiddle_1024),
-    .x           (stage_y[8][63:32]),
-    .y           (upper)
+    .clk          (clk),
+    .next_quadrant(next_quadrant[3]),
+    .twiddle      (twiddle[3]),
+    .x            (stage_y[8][63:32]),
+    .y            (upper)
   );
 
   always_ff @(posedge clk) begin

@@ -5,8 +5,10 @@ module path_fft_rotator_eighth (
   output logic [31:0] y
 );
 
-  // W(8, e) is 1, -j, (11585, -11585) or (-11585, -11585) in Q2.14
-  localparam logic signed [17:0] DIAGONAL = 18'sd11585;
+  // W(8, e) is 1, -j, (11585, -11585) or (-11585, -11585) in Q2.14, and
+  // 11585 is 11 x 1024 + 321
+  localparam logic signed [17:0] DIAGONAL_HIGH = 18'sd11;
+  localparam logic signed [17:0] DIAGONAL_LOW = 18'sd321;
 
   logic               minus_j;
   logic               first_diagonal;
@@ -18,8 +20,13 @@ module path_fft_rotator_eighth (
   logic signed [17:0] operand_re;
   logic signed [17:0] operand_im;
   logic               scale;
-  logic signed [35:0] product_re;
-  logic signed [35:0] product_im;
+  logic signed [21:0] high_re;
+  logic signed [21:0] high_im;
+  logic signed [31:0] product_re;
+  logic signed [31:0] product_im;
+  logic signed [17:0] straight_re;
+  logic signed [17:0] straight_im;
+  logic               scaled_select;
   logic signed [17:0] scaled_re;
   logic signed [17:0] scaled_im;
 
@@ -60,17 +67,21 @@ module path_fft_rotator_eighth (
     scale <= first_diagonal | third_diagonal;
   end
 
-  assign product_re = 36'(operand_re) * 36'(DIAGONAL);
-  assign product_im = 36'(operand_im) * 36'(DIAGONAL);
+  // products on the diagonal, the high part a cycle ahead of the rest
+  always_ff @(posedge clk) begin
+    high_re <= 22'(operand_re) * 22'(DIAGONAL_HIGH);
+    high_im <= 22'(operand_im) * 22'(DIAGONAL_HIGH);
+    straight_re <= operand_re;
+    straight_im <= operand_im;
+    scaled_select <= scale;
+  end
+
+  assign product_re = (32'(high_re) <<< 10) + 32'(straight_re) * 32'(DIAGONAL_LOW);
+  assign product_im = (32'(high_im) <<< 10) + 32'(straight_im) * 32'(DIAGONAL_LOW);
 
   always_ff @(posedge clk) begin
-    if (scale) begin
-      scaled_re <= 18'(product_re >>> 14);
-      scaled_im <= 18'(product_im >>> 14);
-    end else begin
-      scaled_re <= operand_re;
-      scaled_im <= operand_im;
-    end
+    scaled_re <= scaled_select ? 18'(product_re >>> 14) : straight_re;
+    scaled_im <= scaled_select ? 18'(product_im >>> 14) : straight_im;
   end
 
   always_ff @(posedge clk) begin

@@ -4,7 +4,7 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 rtl=${RTL:-$root/rtl}
 seed=${1:-1}
-out=$root/build/fft/unit/$(basename "$rtl")
+out=$root/build/fft2/unit/$(basename "$rtl")
 mkdir -p "$out"
 cd "$root"
 python3 tests/unit/path_fft_vectors.py "$out" "$seed"

@@ -12,7 +12,7 @@ import pathlib
 import random
 import sys
 
-LATENCY = 537
+LATENCY = 542
 FRAME = 512
 STAGE_ONE_DWELL = 257
 
