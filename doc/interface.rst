@@ -27,8 +27,8 @@ ddc_valid           in     1            clk       common valid of the four strea
 ddc0_data..3_data   in     56 each      clk       {Q1, I1, Q0, I0}, 14-bit two's complement
 scan_en             in     1                      scan shift enable
 test_mode           in     1                      test mode
-scan_in             in     176                    scan chain inputs
-scan_out            out    176                    scan chain outputs (0 in functional RTL)
+scan_in             in     184                    scan chain inputs
+scan_out            out    184                    scan chain outputs (0 in functional RTL)
 ==================  =====  ===========  ========  =================================================
 
 Register port

@@ -29,7 +29,7 @@ package aclr_pkg;
 
   // scan
   localparam int PATH_SCAN_CHAINS = 40;
-  localparam int TOP_SCAN_CHAINS = 16;
+  localparam int TOP_SCAN_CHAINS = 24;
   localparam int PATHS = 4;
   localparam int SCAN_CHAINS = PATHS * PATH_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
