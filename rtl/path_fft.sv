@@ -22,14 +22,18 @@ module path_fft (
   localparam int STAGES = 9;
   localparam int ROTATION_CYCLES = 4;
 
+  logic                       next_mark_in;
   logic                       mark_in;
   logic [63:0]                x_in;
 
   logic [63:0]                stage_x [STAGES];
+  logic                       stage_next_mark [STAGES];
   logic                       stage_mark_in [STAGES];
+  logic [8:0]                 stage_next_position [STAGES];
   logic [8:0]                 stage_position [STAGES];
   logic [63:0]                stage_feedback [STAGES];
   logic [63:0]                stage_delayed [STAGES];
+  logic                       stage_next_mark_out [STAGES];
   logic                       stage_mark_out [STAGES];
   logic [63:0]                stage_y [STAGES];
 
@@ -51,11 +55,13 @@ module path_fft (
     x_in <= in_data;
   end
 
+  assign next_mark_in = in_valid & in_first;
+
   always_ff @(posedge clk) begin
     if (clear) begin
       mark_in <= 1'b0;
     end else begin
-      mark_in <= in_valid & in_first;
+      mark_in <= next_mark_in;
     end
   end
 
@@ -65,25 +71,31 @@ module path_fft (
       .DELAY  (256 >> i),
       .MINUS_J(i % 2 == 1)
     ) u_butterfly (
-      .clk     (clk),
-      .clear   (clear),
-      .mark_in (stage_mark_in[i]),
-      .x       (stage_x[i]),
-      .delayed (stage_delayed[i]),
-      .position(stage_position[i]),
-      .feedback(stage_feedback[i]),
-      .mark_out(stage_mark_out[i]),
-      .y       (stage_y[i])
+      .clk          (clk),
+      .clear        (clear),
+      .next_mark    (stage_next_mark[i]),
+      .mark_in      (stage_mark_in[i]),
+      .x            (stage_x[i]),
+      .delayed      (stage_delayed[i]),
+      .next_position(stage_next_position[i]),
+      .position     (stage_position[i]),
+      .feedback     (stage_feedback[i]),
+      .next_mark_out(stage_next_mark_out[i]),
+      .mark_out     (stage_mark_out[i]),
+      .y            (stage_y[i])
     );
 
     if (i == 0) begin : g_from_input
       assign stage_x[i] = x_in;
+      assign stage_next_mark[i] = next_mark_in;
       assign stage_mark_in[i] = mark_in;
     end else if (i % 2 == 1) begin : g_from_butterfly
       assign stage_x[i] = stage_y[i - 1];
+      assign stage_next_mark[i] = stage_next_mark_out[i - 1];
       assign stage_mark_in[i] = stage_mark_out[i - 1];
     end else begin : g_from_rotation
       assign stage_x[i] = rotated[i / 2 - 1];
+      assign stage_next_mark[i] = rotation_marks[i / 2 - 1][ROTATION_CYCLES - 2];
       assign stage_mark_in[i] = rotation_marks[i / 2 - 1][ROTATION_CYCLES - 1];
     end
 
@@ -93,7 +105,7 @@ module path_fft (
           .DELAY(256 >> i)
         ) u_delay (
           .clk        (clk),
-          .position   (stage_position[i]),
+          .next_position(stage_next_position[i]),
           .feedback   (stage_feedback[i][32 * lane +: 32]),
           .delayed    (stage_delayed[i][32 * lane +: 32]),
           .bist_sel   (bist_sel),
@@ -110,7 +122,7 @@ module path_fft (
     end else if (i == 2) begin : g_shared
       path_fft_delay_shared u_delay (
         .clk        (clk),
-        .position   (stage_position[i][5:0]),
+        .next_position(stage_next_position[i][5:0]),
         .feedback   (stage_feedback[i]),
         .delayed    (stage_delayed[i]),
         .bist_sel   (bist_sel),

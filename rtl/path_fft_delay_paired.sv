@@ -2,7 +2,7 @@ module path_fft_delay_paired #(
   parameter int DELAY = 256
 ) (
   input  logic        clk,
-  input  logic [8:0]  position,
+  input  logic [8:0]  next_position,
   input  logic [31:0] feedback,
   output logic [31:0] delayed,
   input  logic        bist_sel,
@@ -18,12 +18,18 @@ module path_fft_delay_paired #(
 
   localparam int ADDRESS_BITS = $clog2(DELAY) - 1;
 
+  logic [8:0]              position;
   logic [31:0]             newer;
   logic [31:0]             older;
   logic                    access;
   logic [ADDRESS_BITS-1:0] write_address;
   logic [ADDRESS_BITS-1:0] read_address;
   logic [63:0]             read_word;
+
+  // a copy of the butterfly's position beside the memory
+  always_ff @(posedge clk) begin
+    position <= next_position;
+  end
 
   always_ff @(posedge clk) begin
     newer <= feedback;

@@ -1,6 +1,6 @@
 module path_fft_delay_shared (
   input  logic        clk,
-  input  logic [5:0]  position,
+  input  logic [5:0]  next_position,
   input  logic [63:0] feedback,
   output logic [63:0] delayed,
   input  logic        bist_sel,
@@ -14,9 +14,15 @@ module path_fft_delay_shared (
   output logic        bist_fail
 );
 
+  logic [5:0]  position;
   logic [63:0] newer;
   logic [5:0]  write_address;
   logic [5:0]  read_address;
+
+  // a copy of the butterfly's position beside the memory
+  always_ff @(posedge clk) begin
+    position <= next_position;
+  end
 
   always_ff @(posedge clk) begin
     newer <= feedback;
