@@ -38,10 +38,10 @@ module path_fft (
   logic [63:0]                stage_y [STAGES];
 
   logic [1:0]                 next_quadrant [4];
-  logic [7:0]                 next_index [4];
   logic [7:0]                 index [4];
   logic [68:0]                twiddle [4];
   logic [8:0]                 final_position;
+  logic [7:0]                 final_index;
   logic [63:0]                rotated [4];
   logic [ROTATION_CYCLES-1:0] rotation_marks [4];
 
@@ -157,6 +157,7 @@ module path_fft (
     logic [QUARTER_BITS-1:0] n;
     logic [1:0]              part;
     logic [QUARTER_BITS+1:0] exponent;
+    logic [QUARTER_BITS-1:0] rest;
 
     assign n = stage_position[2 * pair + 1][QUARTER_BITS-1:0];
     assign part = stage_position[2 * pair + 1][QUARTER_BITS +: 2] - 2'd1;
@@ -172,22 +173,28 @@ module path_fft (
     end
 
     assign next_quadrant[pair] = exponent[QUARTER_BITS +: 2];
-    assign next_index[pair] = {exponent[QUARTER_BITS-1:0], (8 - QUARTER_BITS)'(0)};
+
+    // W(L, r) is W(1024, r 256 / L)
+    always_ff @(posedge clk) begin
+      rest <= exponent[QUARTER_BITS-1:0];
+    end
+
+    assign index[pair] = {rest, (8 - QUARTER_BITS)'(0)};
   end
 
   // output position q carries bin bitrev9(q): e = bitrev9(q), q a cycle behind
   assign final_position = stage_position[8] - 9'd1;
   assign next_quadrant[3] = {1'b0, final_position[0]};
 
-  for (genvar b = 0; b < 8; b++) begin : g_final_index
-    assign next_index[3][b] = final_position[8 - b];
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 8; b++) begin
+      final_index[b] <= final_position[8 - b];
+    end
   end
 
-  for (genvar number = 0; number < 4; number++) begin : g_table
-    always_ff @(posedge clk) begin
-      index[number] <= next_index[number];
-    end
+  assign index[3] = final_index;
 
+  for (genvar number = 0; number < 4; number++) begin : g_table
     path_fft_twiddle u_twiddle (
       .index(index[number]),
       .code (twiddle[number])
