@@ -1,0 +1,77 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is at SS, 0.63 V, 100 C in
+the functional mode, from the flow's own timer unless the record says
+otherwise. Area is standard-cell area. A dash means the stage was not
+reached or the figure was not taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold WNS (ps)
+     - overflow
+     - router DRC
+     - cells
+     - area (um2)
+   * - `first synthesis <01-first-synthesis.rst>`_
+     - e9da051
+     - aclr_path
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 141,242
+     - 
+   * - `accumulators reworked <02-channel-accumulators.rst>`_
+     - f109efd
+     - aclr_path
+     - synthesis
+     - -36 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 86,889
+     - 13,122
+   * - `first synthesis <01-first-synthesis.rst>`_
+     - e9da051
+     - aare_aclr
+     - synthesis
+     - -3 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 33,534
+     - 5,197
+   * - `first layout <03-first-layout.rst>`_
+     - 3caabd4
+     - aclr_path
+     - detailed route
+     - -44 (global route)
+     - -3.7
+     - met
+     - 35 (trial route at placement)
+     - 0
+     - 86,889 synthesized
+     - 
+   * - `first layout <03-first-layout.rst>`_
+     - 3caabd4
+     - aare_aclr
+     - detailed route
+     - -316 (placement)
+     - -20.7
+     - 
+     - 1,021
+     - 0
+     - 33,534 synthesized
+     - 
