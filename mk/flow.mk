@@ -88,7 +88,7 @@ pnr_report = mkdir -p $(PNR_BUILD)/$(1)/report; \
     REPORT_DIR=$(PNR_BUILD)/$(1)/report PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
       $(PNR_SCRIPT) flow/scripts/report_place.tcl \
       > $(PNR_BUILD)/$(1)/report/$$mode.log 2>&1 || exit 1; \
-    grep -h "^$$mode: wns" $(PNR_BUILD)/$(1)/report/$$mode.log; \
+    grep -h "^$$mode: " $(PNR_BUILD)/$(1)/report/$$mode.log; \
   done
 
 .PHONY: report-path report-top

@@ -1,0 +1,244 @@
+proc pin_is_repeater { inst } {
+  return [regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]
+}
+
+# The register behind a port, found from the port through repeaters: for a signal that
+# enters, its one load must be a register's D pin; for one that leaves, its driver a register.
+# Returns the register and the repeaters between it and the port, register first.
+proc pin_register_of { net entering } {
+  set repeaters {}
+  for { set depth 0 } { $depth < 8 } { incr depth } {
+    if { $entering } {
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if { [$iterm isInputSignal] } {
+          lappend loads $iterm
+        }
+      }
+      if { [llength $loads] != 1 } {
+        return {}
+      }
+      set iterm [lindex $loads 0]
+    } else {
+      set iterm [$net getFirstOutput]
+      if { $iterm == "NULL" } {
+        return {}
+      }
+    }
+    set inst [$iterm getInst]
+    if { [pin_is_repeater $inst] } {
+      lappend repeaters $inst
+      set next [expr { $entering ? [[$inst findITerm Y] getNet] : [[$inst findITerm A] getNet] }]
+      if { $next == "NULL" } {
+        return {}
+      }
+      set net $next
+      continue
+    }
+    if { ![[$inst getMaster] isSequential] } {
+      return {}
+    }
+    if { $entering && [[$iterm getMTerm] getName] != "D" } {
+      return {}
+    }
+    return [concat [list $inst] [lreverse $repeaters]]
+  }
+  return {}
+}
+
+# Ports are the level's own pins and the pins of the hardened blocks named in blocks; a
+# block's output enters this level. Returns a list of {x y cells} with the pin's centre.
+proc pin_registers { blocks } {
+  set block [ord::get_db_block]
+  set found {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    set pins [$bterm getBPins]
+    if { $net == "NULL" || [llength $pins] == 0 || [$bterm getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set cells [pin_register_of $net [expr { [$bterm getIoType] == "INPUT" }]]
+    if { [llength $cells] > 0 } {
+      set box [[lindex $pins 0] getBBox]
+      lappend found [list [expr { ([$box xMin] + [$box xMax]) / 2 }] \
+        [expr { ([$box yMin] + [$box yMax]) / 2 }] $cells]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] ni $blocks } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net == "NULL" || [$iterm getSigType] in {POWER GROUND CLOCK} } {
+        continue
+      }
+      set cells [pin_register_of $net [$iterm isOutputSignal]]
+      if { [llength $cells] > 0 } {
+        lassign [$iterm getAvgXY] ok x y
+        lappend found [list $x $y $cells]
+      }
+    }
+  }
+  return $found
+}
+
+# free stretches of each row line: the rows less fixed cells, macros and full blockages
+proc pin_free_rows { } {
+  set block [ord::get_db_block]
+  set lines {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend lines [$box yMin] [list [$box xMin] [$box xMax] [$row getSite] [$row getOrient] [$box dy]]
+  }
+  set first [tcl::mathfunc::min {*}[dict keys $lines]]
+  set height [lindex [dict get $lines $first] 0 4]
+  set taken {}
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if { [$inst isPlaced] && [$inst getPlacementStatus] in {FIRM LOCKED COVER} } {
+      lappend boxes [$inst getBBox]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    if { ![$blockage isSoft] && [$blockage getMaxDensity] == 0 } {
+      lappend boxes [$blockage getBBox]
+    }
+  }
+  foreach box $boxes {
+    set y [expr { $first + max(0, ([$box yMin] - $first) / $height) * $height }]
+    for { } { $y < [$box yMax] } { incr y $height } {
+      dict lappend taken $y [list [$box xMin] [$box xMax]]
+    }
+  }
+  set free {}
+  dict for {y pieces} $lines {
+    set cuts [expr { [dict exists $taken $y] ? [dict get $taken $y] : {} }]
+    foreach piece $pieces {
+      lassign $piece start end site orient height
+      set gaps [list [list $start $end]]
+      foreach cut $cuts {
+        lassign $cut x1 x2
+        set left {}
+        foreach gap $gaps {
+          lassign $gap a b
+          if { $x2 <= $a || $x1 >= $b } {
+            lappend left $gap
+            continue
+          }
+          if { $x1 > $a } {
+            lappend left [list $a $x1]
+          }
+          if { $x2 < $b } {
+            lappend left [list $x2 $b]
+          }
+        }
+        set gaps $left
+      }
+      foreach gap $gaps {
+        dict lappend free $y [list {*}$gap $start [$site getWidth] $orient $height]
+      }
+    }
+  }
+  return $free
+}
+
+# the legal spot nearest to x y for a cell of the given width, on the row's site grid
+proc pin_nearest_spot { free x y width } {
+  set lines {}
+  dict for {line gaps} $free {
+    set height [lindex $gaps 0 5]
+    lappend lines [list [expr { abs($line + $height / 2 - $y) }] $line]
+  }
+  set best {}
+  set best_cost -1
+  foreach item [lsort -integer -index 0 $lines] {
+    lassign $item dy line
+    if { $best_cost >= 0 && $dy >= $best_cost } {
+      break
+    }
+    foreach gap [dict get $free $line] {
+      lassign $gap a b origin step orient height
+      set room [expr { $b - $width }]
+      if { $room < $a } {
+        continue
+      }
+      set want [expr { min(max($x - $width / 2, $a), $room) }]
+      set sx [expr { $origin + (($want - $origin) / $step) * $step }]
+      if { $sx < $a } {
+        incr sx $step
+      }
+      if { $sx > $room } {
+        continue
+      }
+      set cost [expr { abs($sx + $width / 2 - $x) + $dy }]
+      if { $best_cost < 0 || $cost < $best_cost } {
+        set best_cost $cost
+        set best [list $line $gap $sx $orient]
+      }
+    }
+  }
+  return $best
+}
+
+proc pin_take_spot { free_name line gap x width } {
+  upvar $free_name free
+  set gaps {}
+  foreach item [dict get $free $line] {
+    if { $item == $gap } {
+      lassign $item a b origin step orient height
+      if { $x > $a } {
+        lappend gaps [list $a $x $origin $step $orient $height]
+      }
+      if { $x + $width < $b } {
+        lappend gaps [list [expr { $x + $width }] $b $origin $step $orient $height]
+      }
+    } else {
+      lappend gaps $item
+    }
+  }
+  dict set free $line $gaps
+}
+
+# Each pin register and its repeaters go to the free spot nearest its pin and are held there
+# (FIRM) while the rest of the design is placed around them.
+proc place_pin_registers { blocks } {
+  set free [pin_free_rows]
+  set moved 0
+  set farthest 0.0
+  foreach item [lsort -integer -index 1 [pin_registers $blocks]] {
+    lassign $item x y cells
+    foreach inst $cells {
+      set width [[$inst getMaster] getWidth]
+      set spot [pin_nearest_spot $free $x $y $width]
+      if { $spot == {} } {
+        utl::warn FLW 971 "No room for [$inst getName] beside its pin."
+        continue
+      }
+      lassign $spot line gap sx orient
+      pin_take_spot free $line $gap $sx $width
+      $inst setOrient $orient
+      $inst setLocation $sx $line
+      $inst setPlacementStatus FIRM
+      set distance [ord::dbu_to_microns [expr { abs($sx - $x) + abs($line - $y) }]]
+      set farthest [expr { max($farthest, $distance) }]
+      incr moved
+    }
+  }
+  utl::info FLW 972 [format "%d pin registers and repeaters beside their pins, the farthest %.1f um away." \
+    $moved $farthest]
+}
+
+# released once placed, so that repair may size them and legalisation nudge them
+proc release_pin_registers { blocks } {
+  set released 0
+  foreach item [pin_registers $blocks] {
+    foreach inst [lindex $item 2] {
+      if { [$inst getPlacementStatus] == "FIRM" } {
+        $inst setPlacementStatus PLACED
+        incr released
+      }
+    }
+  }
+  utl::info FLW 973 "$released pin registers and repeaters released."
+}
