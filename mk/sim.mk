@@ -28,7 +28,7 @@ TB_BINARY := $(TB_BUILD)/obj/tb
 
 $(TB_BINARY): $(TB_RTL) $(TB_SOURCES) $(TB_INCLUDES)
 	@mkdir -p $(TB_BUILD)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --output-groups $(TB_THREADS) \
 		-j $(TB_THREADS) --threads 1 -Itb --top-module tb_aare_aclr \
 		-Mdir $(TB_BUILD)/obj -o tb $(TB_RTL) $(TB_SOURCES) > $(TB_BUILD)/build.log 2>&1 \
 		|| { tail -40 $(TB_BUILD)/build.log; exit 1; }

@@ -212,6 +212,7 @@ module tb_aare_aclr;
   bit ddc_on = 1'b0;
   int gap_cycles = 0;
   bit window_on = 1'b0;
+  bit mirror_on = 1'b0;
   logic [31:0] window_start = 32'h0;
   int window_length = 0;
   int origin_cycle = 0;
@@ -289,6 +290,11 @@ module tb_aare_aclr;
       window_on = 1'b0;
       if (settle >= 32)
         index_known = 1'b1;
+    end
+    if (mirror_on) begin
+      for (int word = 0; word < 4; word++)
+        pair[14 * word +: 14] = {pair[13 * word + 12], pair[13 * word +: 13]};
+      pair = {4{pair[55:0]}};
     end
     last_valid = valid;
 
@@ -582,9 +588,11 @@ module tb_aare_aclr;
     read_reg(MEAS_COUNT, count);
     if (count !== 32'(meas_count))
       fail($sformatf("%s: MEAS_COUNT %0d, expected %0d", what, count, meas_count));
-    for (int path = 0; path < 4; path++)
+    for (int path = 0; path < 4; path++) begin
       expect_reg(path_reg(path, P_FRAMES_DONE), 32'(case_frames), 32'h0000_FFFF,
                  $sformatf("%s: path %0d FRAMES_DONE", what, path));
+      expect_reg(path_reg(path, P_STATUS), 32'h2, 32'h7, $sformatf("%s: path %0d STATUS", what, path));
+    end
     for (int i = 0; i < expect_count; i++) begin
       address = expect_lines[i][79:64];
       value = expect_lines[i][63:32];

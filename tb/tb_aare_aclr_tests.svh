@@ -26,20 +26,28 @@ task automatic test_workload();
   check_results("workload");
   finish_measurement("workload");
 
-  // The second measurement differs only in FRAMES, so the difference of the
-  // two times from origin to irq_done is the frame period at the accumulators.
+  // The second measurement differs in FRAMES, so the difference of the two
+  // times from origin to irq_done is the frame period at the accumulators.
+  // It also runs every path on the same samples, with coefficients of both
+  // signs above half scale in every tap and lane, so the four partitions must
+  // give the same results.
   second_frames = first_frames > 4 ? 4 : first_frames + 4;
   write_reg(FRAMES, 32'(second_frames));
+  prepare_mirror();
+  mirror_on = 1'b1;
   run_to_done(500 + random_below(512), seen);
   if (!seen)
     return;
   second_cycles = done_cycle - origin_cycle;
+  mirror_on = 1'b0;
   read_reg(STATUS, data);
-  if (data[DONE] !== 1'b1 || data[GAP] !== 1'b0 || data[MISALIGN] !== 1'b0)
+  if (data[DONE] !== 1'b1 || data[GAP] !== 1'b0 || data[MISALIGN] !== 1'b0 ||
+      (data[19:16] !== 4'h0 && data[19:16] !== 4'hF))
     fail($sformatf("workload: second measurement ends with STATUS %h", data));
   for (int path = 0; path < 4; path++)
     expect_reg(path_reg(path, P_FRAMES_DONE), 32'(second_frames), 32'h0000_FFFF,
                $sformatf("workload: path %0d FRAMES_DONE", path));
+  compare_paths("paths on the same samples");
   finish_measurement("workload, second measurement");
 
   frame_cycles = (first_cycles - second_cycles) / (first_frames - second_frames);
@@ -53,6 +61,90 @@ task automatic test_workload();
   $display("FIGURE cycles %0d", first_cycles);
   $display("FIGURE power_from_ns %0d", int'(from_ns));
   $display("FIGURE power_to_ns %0d", int'(to_ns));
+endtask
+
+// random coefficients with every tap and lane above half scale in both signs,
+// channels over the whole band, for a measurement with the same samples on all paths
+task automatic prepare_mirror();
+  logic [31:0] value;
+  int branch;
+  for (int tap = 0; tap < 5; tap++)
+    write_reg(COEF_FILL, {12'h0, 1'b0, 3'(tap), 16'(random_below(12001) - 6000)});
+  for (int lane = 0; lane < 2; lane++)
+    for (int tap = 0; tap < 5; tap++)
+      for (int sign = 0; sign < 2; sign++) begin
+        branch = 2 * random_below(512) + lane;
+        value = 32'(16384 + random_below(16384));
+        write_reg(COEF + 16'(branch + 1024 * tap), sign == 1 ? (~value + 32'd1) & 32'hFFFF : value);
+      end
+  for (int channel = 0; channel < 16; channel++)
+    write_reg(BROADCAST + P_CHANNEL + 16'(channel),
+              {1'b1, 10'h0, channel == 15 || channel == 5 ? 1'b1 : 1'b0, 10'(64 * channel + 63), 10'(64 * channel)});
+  for (int entry = 0; entry < 33; entry += 4)
+    write_reg(BROADCAST + P_SHAPE + 16'(entry), 32'(random_below(32769)));
+  write_reg(BROADCAST + P_VIDEO, 32'(random_below(16)));
+  write_reg(MASK_CONFIG, {19'h0, 5'(random_below(8)), 1'b0, 7'(1 + random_below(64))});
+  wait_status_clear(FILL_BUSY, 100, "FILL_BUSY after the coefficient writes");
+endtask
+
+// every result of paths 1 to 3 against path 0
+task automatic compare_paths(input string what);
+  logic [31:0] first;
+  logic [31:0] data;
+  logic [31:0] count;
+  logic [15:0] address;
+  int bin;
+  int segment;
+  int differ;
+  int nonzero;
+  differ = 0;
+  nonzero = 0;
+  for (int item = 0; item < 32 + 24 + 1; item++) begin
+    if (item < 32) begin
+      address = P_POWER + 16'(item);
+    end else if (item < 56) begin
+      bin = item < 34 ? 512 * (item - 32) : random_below(1024);
+      address = P_AVERAGE + 16'(2 * bin) + 16'(item % 2);
+    end else begin
+      address = 16'hFFFF;
+    end
+    for (int path = 0; path < 4; path++) begin
+      if (address == 16'hFFFF)
+        read_reg(ACLR_RESULT + 16'(path), data);
+      else
+        read_reg(path_reg(path, address), data);
+      if (path == 0)
+        first = data;
+      else if (data !== first) begin
+        differ++;
+        if (differ <= 8)
+          $display("  path %0d register 0x%03h reads %h, path 0 %h", path, address, data, first);
+      end
+      if (data !== 32'h0)
+        nonzero++;
+    end
+  end
+  read_reg(MEAS_COUNT, count);
+  for (int i = 0; i < 4; i++) begin
+    segment = random_below(16);
+    for (int word = 0; word < 3; word++) begin
+      for (int path = 0; path < 4; path++) begin
+        address = LOG + 16'(256 * (count % 8)) + 16'(4 * (16 * path + segment)) + 16'(word);
+        read_reg(address, data);
+        if (path == 0)
+          first = data;
+        else if (data !== first) begin
+          differ++;
+          if (differ <= 8)
+            $display("  path %0d log word %0d of segment %0d reads %h, path 0 %h", path, word, segment, data, first);
+        end
+      end
+    end
+  end
+  if (differ > 0)
+    fail($sformatf("%s: %0d results differ between paths", what, differ));
+  if (nonzero < 100)
+    fail($sformatf("%s: only %0d results are not zero", what, nonzero));
 endtask
 
 // clocks and samples running, no measurement
@@ -285,6 +377,12 @@ task automatic register_access_checks();
   expect_reg(MEAS_COUNT, 32'h0, 32'hFFFF_FFFF, "MEAS_COUNT after a write");
   write_reg(16'h0031, 32'hFFFF_FFFF);
   expect_reg(16'h0031, 32'h0, 32'hFFFF_FFFF, "unlisted address after a write");
+  write_reg(ACLR_LIMIT, 32'h0000_FFFF);
+  expect_reg(ACLR_LIMIT, 32'h0, 32'hFFFF_FFFF, "ACLR_LIMIT_0, which is not listed");
+  expect_reg(COEF + 16'd5120, 32'h0, 32'hFFFF_FFFF, "address past COEF_5119");
+  expect_reg(MASK_LIMIT + 16'd1024, 32'h0, 32'hFFFF_FFFF, "address past MASK_SEG_511");
+  expect_reg(LOG + 16'h0800, 32'h0, 32'hFFFF_FFFF, "address past LOG_511_3");
+  expect_reg(path_reg(2, 16'h200), 32'h0, 32'hFFFF_FFFF, "unlisted partition address");
   // partitions, one by one and through the broadcast window
   write_reg(path_reg(1, P_SHAPE + 16'd9), 32'hFFFF_FFFF);
   expect_reg(path_reg(1, P_SHAPE + 16'd9), 32'h0000_FFFF, 32'hFFFF_FFFF, "path 1 SHAPE_9 width");
@@ -420,6 +518,17 @@ task automatic test_reset_both();
   check_reset_values();
   wait_stream();
   irq_checks = 1'b1;
+
+  // memory test of both levels at once, on memories and fail flags that start random
+  write_reg(CONTROL, BIST_START);
+  write_reg(BROADCAST + P_CONTROL, 32'h1);
+  wait_status_clear(BIST_BUSY, 200, "BIST_BUSY from a random start");
+  expect_reg(STATUS, 32'h80, 32'h0000_01C0, "BIST from a random start");
+  expect_reg(BIST_RESULT, 32'h0, 32'hFFFF_FFFF, "top BIST_RESULT from a random start");
+  for (int path = 0; path < 4; path++)
+    expect_reg(path_reg(path, P_BIST_RESULT), 32'h0, 32'hFFFF_FFFF,
+               $sformatf("path %0d BIST_RESULT from a random start", path));
+  clear_status();
 
   // both again in a write, then a full measurement
   frames_now = 32'd16;
