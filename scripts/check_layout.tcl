@@ -327,6 +327,7 @@ if { $stage == "place" } {
   set longest 0
   set chained 0
   set problems {}
+  set chain_clocks {}
   for { set chain $first } { $chain < $first + $count } { incr chain } {
     set bterm [$block findBTerm "scan_in\[$chain\]"]
     if { $bterm == "NULL" || [$bterm getNet] == "NULL" } {
@@ -364,6 +365,8 @@ if { $stage == "place" } {
     set longest [expr { max($longest, $length) }]
     if { [dict size $roots] != 1 } {
       lappend problems "chain $chain spans clocks [dict keys $roots]"
+    } else {
+      dict lappend chain_clocks [dict keys $roots] $chain
     }
     if { [string match "*sync_meta*" $last] } {
       lappend problems "chain $chain ends on the synchronizer stage $last"
@@ -371,6 +374,12 @@ if { $stage == "place" } {
   }
   check chain-length [expr { $longest <= 500 }] "longest chain $longest flops, at most 500"
   check chain-cover [expr { $chained == $scan_flops }] "$chained of $scan_flops scan flops in $count chains"
+  # the constraints time the last chain on ctrl_clk, where there is one
+  if { [dict exists $chain_clocks ctrl_clk] } {
+    set last [expr { $first + $count - 1 }]
+    set on_ctrl [dict get $chain_clocks ctrl_clk]
+    check chain-clocks [expr { $on_ctrl == [list $last] }] "chains on ctrl_clk: $on_ctrl, expected $last alone"
+  }
   check chain-domains [expr { [llength $problems] == 0 }] \
     [expr { [llength $problems] ? [join [lrange $problems 0 9] "; "] : "one clock a chain, no synchronizer at an end" }]
 }

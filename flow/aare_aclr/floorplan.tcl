@@ -7,12 +7,39 @@ set die_h [ord::dbu_to_microns [$die yMax]]
 set path_w [ord::dbu_to_microns [[[ord::get_db] findMaster aclr_path] getWidth]]
 set pin_pitch 0.192
 
-# scan ports of each partition and of the top's own chains
-set scan_in [port_bits scan_in]
-set scan_out [port_bits scan_out]
-foreach chains {path0 path1 path2 path3 top} first {0 40 80 120 160} last {39 79 119 159 175} {
-  set $chains [interleave [lrange $scan_in $first $last] [lrange $scan_out $first $last]]
+# scan ports of each partition, found through its pins, and the top's own chains
+proc scan_ports_of { inst } {
+  set ports {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net == "NULL" || ![regexp {^scan_(in|out)\[} [[$iterm getMTerm] getName]] } {
+      continue
+    }
+    foreach bterm [$net getBTerms] {
+      lappend ports [$bterm getName]
+    }
+  }
+  return $ports
 }
+set partitions {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [[$inst getMaster] getName] == "aclr_path" } {
+    lappend partitions [$inst getName]
+  }
+}
+set chained {}
+foreach name [lsort -dictionary $partitions] group {path0 path1 path2 path3} {
+  set ports [lsort -dictionary [scan_ports_of [[ord::get_db_block] findInst $name]]]
+  set $group [interleave [lsearch -all -inline $ports "scan_in*"] [lsearch -all -inline $ports "scan_out*"]]
+  lappend chained {*}$ports
+}
+set top {}
+foreach port [interleave [port_bits scan_in] [port_bits scan_out]] {
+  if { $port ni $chained } {
+    lappend top $port
+  }
+}
+utl::info FLW 925 "Scan ports: [llength $path0] on each partition, [llength $top] on the top's own chains."
 
 # west edge, south to north, around the mouth of the channel between the rows
 set west_pins [concat \

@@ -138,9 +138,17 @@ proc scan_stitch_chains { chain_count chain_max first_port } {
     dict lappend domains $root [list $index $inst]
   }
   set total 0
+  set sizes {}
   dict for {root flops} $domains {
     incr total [llength $flops]
+    lappend sizes [list $root [llength $flops]]
   }
+  # the largest domain takes the first chains, so a small one like ctrl_clk ends the list
+  set ordered {}
+  foreach item [lsort -integer -decreasing -index 1 $sizes] {
+    dict set ordered [lindex $item 0] [dict get $domains [lindex $item 0]]
+  }
+  set domains $ordered
   if { $total == 0 } {
     utl::error FLW 903 "No scan flip-flops found."
   }
