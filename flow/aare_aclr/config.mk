@@ -35,7 +35,6 @@ export MACRO_PLACE_HALO     = 2 2
 export MACRO_ROWS_HALO_X    = 2
 export MACRO_ROWS_HALO_Y    = 2
 export TAPCELL_TCL          = $(FLOW_DIR)/scripts/tapcell.tcl
-export PRE_TAPCELL_TCL      = $(FLOW_DIR)/aare_aclr/channels.tcl
 export PDN_TCL              = $(FLOW_DIR)/aare_aclr/pdn.tcl
 export BUMP_PITCH           = 50.0
 export IO_PLACER_H          = M4
@@ -49,7 +48,10 @@ export SCAN_CHAIN_MAX   = 500
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/drop_blockages.tcl
 
-# placement
+# placement: pin registers, those at the partitions' pins too, stand beside their pins while
+# the rest is placed
+export PIN_REGISTER_BLOCKS = aclr_path
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/global_place_post.tcl
 export PLACE_DENSITY      ?= 0.55
 export GPL_TIMING_DRIVEN   = 1
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -59,6 +61,7 @@ export DONT_BUFFER_PORTS   = 0
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
+export FASTROUTE_TCL         = $(FLOW_DIR)/aare_aclr/fastroute.tcl
 
 export SKIP_REPORT_METRICS ?= 1
 
@@ -67,6 +70,9 @@ export PRE_CTS_TCL  = $(FLOW_DIR)/scripts/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_R
+# The tree builder reads the partitions' insertion delay from their views and reaches their
+# clock pins that much earlier; without a limit it spends skew on timing.
+export CTS_ARGS = -buf_list $(CTS_BUF_LIST) -max_skew 60
 export HOLD_SLACK_MARGIN = 10
 
 # final report

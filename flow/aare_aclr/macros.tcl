@@ -81,10 +81,13 @@ place_at [lindex $masks 1] $column_b [expr { floor(($core_top - $mask_h) / 0.048
 place_at [lindex $logs 0] $column_c [expr { floor(($core_top - $ram_h) / 0.048) * 0.048 }] R0
 place_at [lindex $logs 1] $column_c [expr { ceil($core_y / 0.048) * 0.048 }] R0
 
-# keep the logic out of the channels between the rows and along the west edge
+# The channels between the rows and along the west edge keep their rows for repeaters, the
+# clock trunk's among them, and these blockages keep the logic out while it is placed.
 set spine_x [expr { $west_x + $path_w }]
+set core_right [ord::dbu_to_microns [$core xMax]]
 foreach box [list \
     [list $core_x [expr { $south_y + $path_h }] $spine_x $north_y] \
+    [list $east_x [expr { $south_y + $path_h }] $core_right $north_y] \
     [list $core_x $core_y $west_x $core_top]] {
   create_blockage -region $box
 }

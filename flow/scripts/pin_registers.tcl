@@ -2,12 +2,18 @@ proc pin_is_repeater { inst } {
   return [regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]
 }
 
-# The register behind a port, found from the port through repeaters: for a signal that
-# enters, its one load must be a register's D pin; for one that leaves, its driver a register.
-# Returns the register and the repeaters between it and the port, register first.
+# The registers behind a port, found from the port through repeaters: a signal that enters
+# must reach registers alone, on any pin but clock and scan, and a signal that leaves must be
+# driven by a register. More than four registers make a distribution net, not a pin register
+# (a reset takes two synchronizer flops in each of two domains). Returns the registers and the
+# repeaters between them and the port, registers first.
 proc pin_register_of { net entering } {
   set repeaters {}
-  for { set depth 0 } { $depth < 8 } { incr depth } {
+  set registers {}
+  set nets [list $net]
+  while { [llength $nets] > 0 && [llength $repeaters] < 8 } {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
     if { $entering } {
       set loads {}
       foreach iterm [$net getITerms] {
@@ -15,35 +21,35 @@ proc pin_register_of { net entering } {
           lappend loads $iterm
         }
       }
-      if { [llength $loads] != 1 } {
-        return {}
-      }
-      set iterm [lindex $loads 0]
     } else {
-      set iterm [$net getFirstOutput]
+      set loads [list [$net getFirstOutput]]
+    }
+    foreach iterm $loads {
       if { $iterm == "NULL" } {
         return {}
       }
-    }
-    set inst [$iterm getInst]
-    if { [pin_is_repeater $inst] } {
-      lappend repeaters $inst
-      set next [expr { $entering ? [[$inst findITerm Y] getNet] : [[$inst findITerm A] getNet] }]
-      if { $next == "NULL" } {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if { [pin_is_repeater $inst] } {
+        lappend repeaters $inst
+        set next [expr { $entering ? [[$inst findITerm Y] getNet] : [[$inst findITerm A] getNet] }]
+        if { $next == "NULL" } {
+          return {}
+        }
+        lappend nets $next
+      } elseif { [$master isBlock] || ![$master isSequential] } {
         return {}
+      } elseif { $entering && [[$iterm getMTerm] getName] in {CLK SI SE} } {
+        return {}
+      } elseif { $inst ni $registers } {
+        lappend registers $inst
       }
-      set net $next
-      continue
     }
-    if { ![[$inst getMaster] isSequential] } {
-      return {}
-    }
-    if { $entering && [[$iterm getMTerm] getName] != "D" } {
-      return {}
-    }
-    return [concat [list $inst] [lreverse $repeaters]]
   }
-  return {}
+  if { [llength $nets] > 0 || [llength $registers] == 0 || [llength $registers] > 4 } {
+    return {}
+  }
+  return [concat $registers [lreverse $repeaters]]
 }
 
 # Ports are the level's own pins and the pins of the hardened blocks named in blocks; a
@@ -217,6 +223,7 @@ proc place_pin_registers { blocks } {
       }
       lassign $spot line gap sx orient
       pin_take_spot free $line $gap $sx $width
+      $inst setPlacementStatus PLACED
       $inst setOrient $orient
       $inst setLocation $sx $line
       $inst setPlacementStatus FIRM
