@@ -20,7 +20,7 @@ TB_RUNS ?= test=workload test=idle test=channels test=alarm \
 	test=reset_both,seed=8,verilator+rand+reset+2,verilator+seed+8 \
 	test=gaps test=abort test=readout test=bist
 TB_PERIOD_NS ?= 0.678
-POPPY_RUN ?= test=bist
+POPPY_RUN ?= test=reset_both,seed=3
 
 TB_BINARY := $(TB_BUILD)/obj/tb
 
