@@ -18,9 +18,11 @@ synth_run = $(GATESYN) --run-record $(SYNTH_OUT)/synth.run.json $(SYNTH_SCRIPT) 
 
 # equivalence: reference of the rtl, job file, proof
 # $(1) top, also the level's folder below $(2), the synthesis folder; $(3) rtl files,
-# $(4) libraries, $(5) black boxes, $(6) clocks, $(7) wall-clock budget in seconds
+# $(4) libraries, $(5) black boxes, $(6) clocks, $(7) wall-clock budget in seconds,
+# $(8) outputs that the netlist lacks, $(9) inputs held, as name: value
 # a list option takes every word up to the next flag, so each list ends on one
 equiv_reference = $(GATESYN) ref --top $(1) $(addprefix --lib ,$(4)) $(addprefix --blackbox ,$(5)) \
+	$(addprefix --remove-port ,$(8)) \
 	--ignore-assertions --threads $(TOOL_THREADS) --findings $(2)/$(1)/ref.found -o $(2)/$(1)/ref.v $(3) \
 	>$(2)/$(1)/ref.log 2>&1 || { tail -n 30 $(2)/$(1)/ref.log; exit 1; }
 
@@ -41,6 +43,7 @@ define equiv_job
 	  echo "coarse_cells: true"; \
 	  echo "clock: [$(call yaml_list,$(6))]"; \
 	  $(if $(word 2,$(6)),echo "control_rule: off";) \
+	  $(if $(9),echo "constants: {$(9)}";) \
 	  echo "hints: ['$(1)/stages']"; \
 	  echo "threads: $(TOOL_THREADS)"; \
 	  echo "budget_wall_s: $(7)"; \
