@@ -18,7 +18,31 @@ sdc = ["constraints/aare_aclr/mbist.sdc"]
 name = "shift"
 sdc = ["constraints/aare_aclr/shift.sdc"]
 
-# every other port and mode: the test pins' share in mission mode is the smallest budget
+# test pins: no data crosses them in mission mode or memory test, so they are timed over the
+# whole period; in shift the tester takes 2 ns on each side
+[[timing.port]]
+name = "scan*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "scan*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "test_mode"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+# every other port and mode
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 0.100]
@@ -74,6 +98,10 @@ scheme = "qualified"
 from = ["u_regport.send_we", "u_regport.send_addr", "u_regport.send_wdata", "u_regport.core_rdata"]
 reason = "the request words stay held while send_q is high and are loaded in clk behind the synchronized request; the read data is loaded in ctrl_clk behind the synchronized done flag"
 
-# the partition, a hardened block; its views come from the partition's layout
+# the partition, a hardened block; its views come from the partition's layout, each timing
+# view from a session of its own corner
 [[macro]]
 name = "aclr_path"
+lef = "build/pnr/aclr_path/results/asap7/aclr_path/base/aclr_path.lef"
+gds = "build/pnr/aclr_path/results/asap7/aclr_path/base/6_final.gds"
+lib = { slow = "build/pnr/aclr_path/results/asap7/aclr_path/base/aclr_path_slow.lib", typical = "build/pnr/aclr_path/results/asap7/aclr_path/base/aclr_path_typical.lib", fast = "build/pnr/aclr_path/results/asap7/aclr_path/base/aclr_path_fast.lib" }

@@ -18,6 +18,18 @@ sdc = ["constraints/aclr_path/mbist.sdc"]
 name = "shift"
 sdc = ["constraints/aclr_path/shift.sdc"]
 
+# test pins in shift: the tester's 2 ns at the top's pins and the top's own 420 ps stand outside
+[[timing.port]]
+name = "scan*"
+modes = ["shift"]
+input_ns = [0.0, 2.420]
+output_ns = [0.0, 2.420]
+
+[[timing.port]]
+name = "test_mode"
+modes = ["shift"]
+input_ns = [0.0, 2.420]
+
 # port budgets of the partition, shared with the top as the constraints derive them
 [[timing.port]]
 name = "*"

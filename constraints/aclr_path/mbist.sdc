@@ -8,4 +8,6 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 # so its inverted output is held low to time the BIST side of every macro pin
 set_case_analysis 0 [get_pins {u_bist.bist_sel*/QN}]
 
+# scan pins as in mission mode
+set test_outside 420
 source [file join [file dirname [info script]] ports.sdc]

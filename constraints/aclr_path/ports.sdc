@@ -1,12 +1,14 @@
-set data_inputs [get_ports {rst_n ddc_* coef_* bus_req bus_we bus_addr* bus_wdata* seq_* scan_en test_mode scan_in*}]
-set data_outputs [get_ports {bus_ack bus_rdata* res_* stat_* scan_out*}]
+set data_inputs [get_ports {rst_n ddc_* coef_* bus_req bus_we bus_addr* bus_wdata* seq_*}]
+set data_outputs [get_ports {bus_ack bus_rdata* res_* stat_*}]
+set test_inputs [get_ports {scan_en test_mode scan_in*}]
+set test_outputs [get_ports {scan_out*}]
 
 # drivers and loads
 # a timing view is written with port_drivers 0, because a driver on clk would add its delay to every arc
 if {![info exists port_drivers] || $port_drivers} {
     set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 }
-set_load 3.0 $data_outputs
+set_load 3.0 [all_outputs]
 
 # budgets against the top
 # each port path between the levels is flop, wire, flop within one 678 ps cycle, of which
@@ -22,3 +24,9 @@ set_input_delay {*}$outside -max 420 $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
 set_output_delay {*}$outside -max 420 $data_outputs
 set_output_delay {*}$outside -min 0 $data_outputs
+
+# test pins, with the share outside set by the mode
+set_input_delay {*}$outside -max $test_outside $test_inputs
+set_input_delay {*}$outside -min 0 $test_inputs
+set_output_delay {*}$outside -max $test_outside $test_outputs
+set_output_delay {*}$outside -min 0 $test_outputs
