@@ -97,6 +97,122 @@ bench-signoff-path:
 bench-signoff-top:
 	signoff run signoff/aare_aclr.toml -j $(TOOL_THREADS) --only lock,design,bench --out $(SIGNOFF_CI_DIR)/aare_aclr
 
-# continuous integration: model tests, lint, testbench, synthesis, equivalence, early
-# sign-off; the layout's stages add their targets to ci in their own include
-ci: test lint bench-signoff synth equiv early
+# continuous integration
+# Each level is laid out to detailed routing, the partition first and the top on the
+# partition's views, and is then held to the early sign-off on its placed design, to the
+# layout's own checks, to the RTL by an equivalence proof of its routed netlist and to the
+# flow checks of scripts/ci_flow_check.py.
+CI_DIR := $(BUILD)/ci
+CI_LEVELS := aclr_path aare_aclr
+CI_MODES := func mbist shift
+CI_CORNERS := slow fast
+CI_FLOW_FILES := mk/flow.mk $(wildcard flow/*.mk flow/*/*.mk flow/*/*.tcl)
+
+# the layout runs on constraints with scan_en and test_mode free, and the top's clock tree
+# on the partition's views from after its own tree
+CI_FLOW_VARS := PNR_PATH_SDC=constraints/aclr_path/flow.sdc PNR_TOP_SDC=constraints/aare_aclr/flow.sdc \
+	PATH_ABSTRACT_STAGE=4_cts
+
+aclr_path_FILES = $(PATH_FILES)
+aclr_path_LIBS = $(PATH_LIBS)
+aclr_path_BOXES :=
+aclr_path_CLOCKS := clk
+aare_aclr_FILES = $(TOP_FILES)
+aare_aclr_LIBS = $(TOP_LIBS)
+aare_aclr_BOXES := aclr_path
+aare_aclr_CLOCKS := clk ctrl_clk
+
+# a step's output goes to its log, which is shown when the step fails
+ci_logged = start=$$(date +%s); { $(2); } >$(3) 2>&1; status=$$?; \
+	echo "$(1): exit $$status after $$(( $$(date +%s) - start )) s ($(3))"; \
+	[ $$status = 0 ] || { tail -n 30 $(3); exit $$status; }
+
+# sign-off needs a typical view of the partition as well, which the abstract target does not
+# write yet
+PATH_TYPICAL_VIEW = $(call pnr_results,aclr_path)/aclr_path_typical.lib
+ci_typical_view = [ $(PATH_TYPICAL_VIEW) -nt $(call pnr_results,aclr_path)/4_cts.odb ] || \
+	ABSTRACT_LIBS='$(subst _SS_,_TT_,$(PATH_LIBS))' ABSTRACT_CORNER=typical \
+	ABSTRACT_ODB=$(call pnr_results,aclr_path)/4_cts.odb ABSTRACT_SDC=$(abspath constraints/aclr_path/flow.sdc) \
+	ABSTRACT_DIR=$(call pnr_results,aclr_path) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	$(PNR_SCRIPT) flow/scripts/abstract.tcl
+
+$(CI_DIR)/aclr_path/layout.done: $(PATH_NETLIST) $(wildcard constraints/aclr_path/*.sdc) $(CI_FLOW_FILES)
+	@mkdir -p $(@D)
+	@$(call ci_logged,route-path,$(MAKE) --no-print-directory route-path $(CI_FLOW_VARS),$(@D)/route.log)
+	@$(call ci_logged,abstract-path,$(MAKE) --no-print-directory abstract-path $(CI_FLOW_VARS),$(@D)/abstract.log)
+	@$(call ci_logged,typical view,$(ci_typical_view),$(@D)/abstract_typical.log)
+	@touch $@
+
+$(CI_DIR)/aare_aclr/layout.done: $(CI_DIR)/aclr_path/layout.done $(TOP_NETLIST) $(wildcard constraints/aare_aclr/*.sdc) \
+		$(CI_FLOW_FILES)
+	@mkdir -p $(@D)
+	@$(call ci_logged,route-top,$(MAKE) --no-print-directory route-top $(CI_FLOW_VARS),$(@D)/route.log)
+	@touch $@
+
+.PHONY: ci-layout ci-check-layout $(foreach step,early equiv-routed flow-check,$(addprefix ci-$(step)-,$(CI_LEVELS))) \
+	ci-flow-check-bad
+
+ci-layout: $(CI_DIR)/aare_aclr/layout.done
+
+# the layout's own floorplan, placement and scan checks
+ci-check-layout: $(CI_DIR)/aare_aclr/layout.done
+	@$(MAKE) --no-print-directory check-layout $(CI_FLOW_VARS)
+
+# early sign-off on the placed design, written as DEF
+$(addprefix ci-early-,$(CI_LEVELS)): ci-early-%: $(CI_DIR)/%/layout.done
+	@$(call ci_logged,placed DEF of $*,PICTURE_ODB=$(call pnr_results,$*)/3_place.odb PICTURE_DEF=$(CI_DIR)/$*/3_place.def \
+		$(PNR_SCRIPT) flow/scripts/write_def.tcl,$(CI_DIR)/$*/def.log)
+	signoff run signoff/$*.toml -j $(TOOL_THREADS) --early $(CI_DIR)/$*/3_place.def --out $(SIGNOFF_CI_DIR)/$*.early
+
+# the routed netlist against the rtl, scan shift held off and the scan outputs, which the rtl
+# ties low, taken off both
+CI_EQUIV_DIR := $(CI_DIR)/equiv
+$(addprefix ci-equiv-routed-,$(CI_LEVELS)): ci-equiv-routed-%: $(CI_DIR)/%/layout.done
+	@rm -rf $(CI_EQUIV_DIR)/$* && mkdir -p $(CI_EQUIV_DIR)/$*
+	@$(call ci_logged,routed netlist of $*,CI_ODB=$(call pnr_results,$*)/5_route.odb CI_NETLIST=$(CI_EQUIV_DIR)/$*/$*.v \
+		$(PNR_SCRIPT) scripts/ci_netlist.tcl,$(CI_EQUIV_DIR)/$*/netlist.log)
+	@cp -r $(SYNTH_DIR)/$*/stages $(CI_EQUIV_DIR)/$*/stages
+	@$(call equiv_reference,$*,$(CI_EQUIV_DIR),$($*_FILES),$($*_LIBS),$($*_BOXES),,,scan_out)
+	@$(call equiv_job,$*,$(CI_EQUIV_DIR),,$($*_LIBS),$($*_BOXES),$($*_CLOCKS),3600,,scan_en: 0)
+	$(call equiv_run,$*,$(CI_EQUIV_DIR))
+
+# slack of every mode at both corners on the routed design, and its macros, supplies and wires
+ci_corner_libs = $(if $(filter fast,$(2)),$(subst _SS_,_FF_,$($(1)_LIBS)),$($(1)_LIBS)) \
+	$(if $(filter aare_aclr,$(1)),$(call pnr_results,aclr_path)/aclr_path_$(2).lib)
+ci_timing = CI_LIBS='$(call ci_corner_libs,$(1),$(3))' CI_ODB=$(call pnr_results,$(1))/5_route.odb \
+	CI_SPEF=$(CI_DIR)/$(1)/reports/route.spef CI_RC_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	CI_SDC=constraints/$(1)/$(2).sdc CI_MODE=$(2) CI_CORNER=$(3) CI_REPORT_DIR=$(CI_DIR)/$(1)/reports \
+	$(PNR_SCRIPT) scripts/ci_timing.tcl
+
+$(CI_DIR)/%/reports.done: $(CI_DIR)/%/layout.done scripts/ci_timing.tcl scripts/ci_layout.tcl
+	@rm -rf $(@D)/reports && mkdir -p $(@D)/reports
+	@$(foreach corner,$(CI_CORNERS),$(foreach mode,$(CI_MODES),\
+		$(call ci_logged,timing of $* in $(mode) at $(corner),$(call ci_timing,$*,$(mode),$(corner)),$(@D)/reports/$(mode)_$(corner).log);))
+	@$(call ci_logged,layout of $*,CI_ODB=$(call pnr_results,$*)/5_route.odb CI_REPORT=$(@D)/reports/layout.rpt \
+		$(PNR_SCRIPT) scripts/ci_layout.tcl,$(@D)/reports/layout.log)
+	@touch $@
+
+ci_flow_check = python3 scripts/ci_flow_check.py --level $(1) --flow $(PNR_BUILD)/$(1) --reports $(2) \
+	--pending signoff/pending --modes $(CI_MODES) --corners $(CI_CORNERS)
+
+$(addprefix ci-flow-check-,$(CI_LEVELS)): ci-flow-check-%: $(CI_DIR)/%/reports.done
+	@$(call ci_flow_check,$*,$(CI_DIR)/$*/reports)
+
+# the flow check must fail on an unrouted net and on a report that lacks a figure
+ci-flow-check-bad: $(CI_DIR)/aclr_path/reports.done
+	@rm -rf $(CI_DIR)/bad && cp -r $(CI_DIR)/aclr_path/reports $(CI_DIR)/bad
+	@sed -i 's/^unrouted_nets .*/unrouted_nets 3/' $(CI_DIR)/bad/layout.rpt
+	@$(call ci_flow_check,aclr_path,$(CI_DIR)/bad) >$(CI_DIR)/bad/unrouted.log; status=$$?; \
+	grep "aclr_path_flow_unrouted" $(CI_DIR)/bad/unrouted.log; \
+	[ $$status = 1 ] && grep -q "^FAIL .*aclr_path_flow_unrouted" $(CI_DIR)/bad/unrouted.log \
+		|| { echo "the flow check passed an unrouted net"; exit 1; }
+	@sed -i 's/^unrouted_nets .*/unrouted_nets 0/; /^hold_worst_ps/d' $(CI_DIR)/bad/layout.rpt $(CI_DIR)/bad/func_fast.summary
+	@$(call ci_flow_check,aclr_path,$(CI_DIR)/bad) >$(CI_DIR)/bad/unread.log; status=$$?; \
+	cat $(CI_DIR)/bad/unread.log; \
+	[ $$status = 2 ] || { echo "the flow check passed a report without its hold figure"; exit 1; }
+	@echo "the flow check caught both bad inputs"
+
+# model tests, lint, design and testbench sign-off, synthesis and its proof, then the layout
+# of both levels with its checks
+ci: test lint bench-signoff synth equiv ci-layout $(addprefix ci-early-,$(CI_LEVELS)) ci-check-layout \
+	$(addprefix ci-equiv-routed-,$(CI_LEVELS)) $(addprefix ci-flow-check-,$(CI_LEVELS)) ci-flow-check-bad
