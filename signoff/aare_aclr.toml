@@ -18,18 +18,18 @@ sdc = ["constraints/aare_aclr/mbist.sdc"]
 name = "shift"
 sdc = ["constraints/aare_aclr/shift.sdc"]
 
-# test pins: no data crosses them in mission mode or memory test, so they are timed over the
-# whole period; in shift the tester takes 2 ns on each side
+# test pins: no data crosses them in mission mode or memory test, so the tester keeps 10 ps
+# and the chip the rest of the period; in shift the tester takes 2 ns on each side
 [[timing.port]]
 name = "scan*"
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.010]
+output_ns = [0.0, 0.010]
 
 [[timing.port]]
 name = "test_mode"
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 0.010]
 
 [[timing.port]]
 name = "scan*"

@@ -9,6 +9,6 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 # its inverted output is held low to time the BIST side of every macro pin
 set_case_analysis 0 [get_pins {u_coef.bist_sel_q*/QN u_mask.bist_sel_q*/QN u_log.bist_sel_q*/QN}]
 
-# the scan pins carry no data in memory test, so they are timed over the whole period
-set test_budget 0
+# scan pins as in mission mode
+set test_budget 10
 source [file join [file dirname [info script]] ports.sdc]
