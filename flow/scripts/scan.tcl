@@ -177,6 +177,47 @@ proc scan_stitch_chains { chain_count chain_max first_port } {
   dict for {root flops} $domains {
     set flops [lsort -integer -index 0 $flops]
     set chains [dict get $shares $root]
+
+    # Each chain starts and ends on pin registers of its domain, the free ones nearest its scan
+    # ports, so that the scan ports meet registers at their pins like every other port.
+    set spare {}
+    foreach item $flops {
+      set inst [lindex $item 1]
+      if { [$inst getPlacementStatus] == "FIRM" && ![scan_is_sync_first_stage $inst] } {
+        lappend spare $inst
+      }
+    }
+    set heads {}
+    set tails {}
+    for { set chain 0 } { $chain < $chains } { incr chain } {
+      foreach kind {scan_in scan_out} ends {heads tails} {
+        set port [$block findBTerm "$kind\[[expr { $scan_in_index + $chain }]\]"]
+        lassign [$port getFirstPinLocation] found pin_x pin_y
+        if { $found != 1 || [llength $spare] == 0 } {
+          continue
+        }
+        set best -1
+        foreach inst $spare {
+          lassign [$inst getLocation] x y
+          set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
+          if { $best < 0 || $distance < $best } {
+            set best $distance
+            set end $inst
+          }
+        }
+        dict set $ends $chain $end
+        set spare [lsearch -all -inline -not -exact $spare $end]
+      }
+    }
+    set taken [concat [dict values $heads] [dict values $tails]]
+    set rest {}
+    foreach item $flops {
+      if { [lindex $item 1] ni $taken } {
+        lappend rest $item
+      }
+    }
+    set flops $rest
+
     set count [llength $flops]
     for { set chain 0 } { $chain < $chains } { incr chain } {
       set first [expr { $chain * $count / $chains }]
@@ -204,6 +245,12 @@ proc scan_stitch_chains { chain_count chain_max first_port } {
           incr index
         }
         set members [concat [lrange $members [expr { $nearest + 1 }] end] [lrange $members 0 $nearest]]
+      }
+      if { [dict exists $heads $chain] } {
+        set members [concat [list [dict get $heads $chain]] $members]
+      }
+      if { [dict exists $tails $chain] } {
+        lappend members [dict get $tails $chain]
       }
 
       # a synchronizer's first stage never ends a chain
