@@ -3,12 +3,15 @@
 PNR_BUILD    ?= $(BUILD)/pnr
 PNR_PATH_NETLIST ?= $(BUILD)/synth/aclr_path/aclr_path.v
 PNR_TOP_NETLIST  ?= $(BUILD)/synth/aare_aclr/aare_aclr.v
-PNR_PATH_SDC     ?= constraints/aclr_path/func.sdc
-PNR_TOP_SDC      ?= constraints/aare_aclr/func.sdc
+# the layout's own constraints leave scan_en free, so that repair sees the shift paths too
+PNR_PATH_SDC     ?= $(firstword $(wildcard constraints/aclr_path/flow.sdc) constraints/aclr_path/func.sdc)
+PNR_TOP_SDC      ?= $(firstword $(wildcard constraints/aare_aclr/flow.sdc) constraints/aare_aclr/func.sdc)
 include flow/scan.mk
 
-# The platform sets DONT_USE_CELLS itself, so the whole list goes on the command line.
-PNR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+# The platform sets DONT_USE_CELLS itself, so the whole list goes on the command line. Its *xp*
+# pattern also bars the HB delay cells, which hold repair needs: one HB4xp67 gives the hold
+# of three BUFx2 at the fast corner, and the partition's hold cells fell from 3,865 to 2,170.
+PNR_DONT_USE := *x1p*_ASAP7* [A-GI-Z]*xp*_ASAP7* HAxp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
 pnr_results = $(PNR_BUILD)/$(1)/results/asap7/$(1)/base
 PATH_ABSTRACT = $(call pnr_results,aclr_path)/aclr_path.lef
@@ -35,7 +38,7 @@ pnr_input = results=$(call pnr_results,$(1)); \
     echo "source $(abspath $(3))" > $$results/1_2_yosys.sdc; \
   fi
 
-.PHONY: floorplan-path place-path cts-path route-path abstract-path
+.PHONY: floorplan-path place-path cts-path route-path final-path abstract-path
 floorplan-path:
 	@$(call pnr_input,aclr_path,$(PNR_PATH_NETLIST),$(PNR_PATH_SDC))
 	$(call pnr_flow,aclr_path,$(PNR_PATH_NETLIST),$(PNR_PATH_SDC)) floorplan
@@ -48,16 +51,23 @@ cts-path:
 route-path:
 	@$(call pnr_input,aclr_path,$(PNR_PATH_NETLIST),$(PNR_PATH_SDC))
 	$(call pnr_flow,aclr_path,$(PNR_PATH_NETLIST),$(PNR_PATH_SDC)) route
+final-path:
+	@$(call pnr_input,aclr_path,$(PNR_PATH_NETLIST),$(PNR_PATH_SDC))
+	$(call pnr_flow,aclr_path,$(PNR_PATH_NETLIST),$(PNR_PATH_SDC)) finish
 
-# The partition's LEF and timing views for the top, from its placed design, one corner a run.
-# The top's clock tree needs views from after the partition's own (PATH_ABSTRACT_STAGE=4_cts),
-# or its clock pin carries the load of every register.
-PATH_ABSTRACT_STAGE ?= 3_place
-PNR_SLOW_LIBS  = $(PATH_LIBS)
-PNR_FAST_LIBS  = $(subst _SS_,_FF_,$(PATH_LIBS))
+# The partition's LEF and timing views for the top and for sign-off, one corner a session,
+# from the final layout and its extraction. Views from after the partition's clock tree carry
+# its insertion delay in the clock arcs, which the top's tree balances; earlier ones put the
+# load of every register on the clock pin.
+PATH_ABSTRACT_STAGE ?= 6_final
+PNR_SLOW_LIBS = $(PATH_LIBS)
+PNR_TYPICAL_LIBS = $(subst _SS_,_TT_,$(PATH_LIBS))
+PNR_FAST_LIBS = $(subst _SS_,_FF_,$(PATH_LIBS))
 $(PATH_ABSTRACT): $(call pnr_results,aclr_path)/$(PATH_ABSTRACT_STAGE).odb $(PNR_PATH_SDC)
-	for corner in slow fast; do \
-	  libs='$(PNR_SLOW_LIBS)'; [ $$corner = fast ] && libs='$(PNR_FAST_LIBS)'; \
+	for corner in slow typical fast; do \
+	  case $$corner in \
+	    slow) libs='$(PNR_SLOW_LIBS)' ;; typical) libs='$(PNR_TYPICAL_LIBS)' ;; fast) libs='$(PNR_FAST_LIBS)' ;; \
+	  esac; \
 	  ABSTRACT_LIBS="$$libs" ABSTRACT_CORNER=$$corner ABSTRACT_ODB=$< \
 	  ABSTRACT_SDC=$(abspath $(PNR_PATH_SDC)) ABSTRACT_DIR=$(@D) \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
@@ -66,7 +76,7 @@ $(PATH_ABSTRACT): $(call pnr_results,aclr_path)/$(PATH_ABSTRACT_STAGE).odb $(PNR
 	done
 abstract-path: $(PATH_ABSTRACT)
 
-.PHONY: floorplan-top place-top cts-top route-top
+.PHONY: floorplan-top place-top cts-top route-top final-top
 floorplan-top:
 	@$(call pnr_input,aare_aclr,$(PNR_TOP_NETLIST),$(PNR_TOP_SDC),$(PATH_ABSTRACT))
 	$(call pnr_flow,aare_aclr,$(PNR_TOP_NETLIST),$(PNR_TOP_SDC)) floorplan
@@ -79,6 +89,9 @@ cts-top:
 route-top:
 	@$(call pnr_input,aare_aclr,$(PNR_TOP_NETLIST),$(PNR_TOP_SDC),$(PATH_ABSTRACT))
 	$(call pnr_flow,aare_aclr,$(PNR_TOP_NETLIST),$(PNR_TOP_SDC)) route
+final-top:
+	@$(call pnr_input,aare_aclr,$(PNR_TOP_NETLIST),$(PNR_TOP_SDC),$(PATH_ABSTRACT))
+	$(call pnr_flow,aare_aclr,$(PNR_TOP_NETLIST),$(PNR_TOP_SDC)) finish
 
 # slack at the slow corner in each mode and a trial route of the placed design
 pnr_report = mkdir -p $(PNR_BUILD)/$(1)/report; \
@@ -96,6 +109,29 @@ report-path:
 	@$(call pnr_report,aclr_path,$(PATH_LIBS),$(basename $(notdir $(wildcard $(addprefix constraints/aclr_path/,func.sdc mbist.sdc shift.sdc)))),M6)
 report-top:
 	@$(call pnr_report,aare_aclr,$(TOP_LIBS) $(call pnr_results,aclr_path)/aclr_path_slow.lib,$(basename $(notdir $(wildcard $(addprefix constraints/aare_aclr/,func.sdc mbist.sdc shift.sdc)))),M7)
+
+# setup and hold of the final layout, one mode and corner a session as sign-off times them
+REPORT_STAGE ?= 6_final
+pnr_corner_report = mkdir -p $(PNR_BUILD)/$(1)/report; \
+  for mode in $(4); do \
+    for corner in slow fast; do \
+      libs='$(2)'; [ $$corner = fast ] && libs='$(3)'; \
+      REPORT_LIBS="$$libs" REPORT_ODB=$(call pnr_results,$(1))/$(REPORT_STAGE).odb \
+      REPORT_SDC=$(abspath constraints/$(1)/$$mode.sdc) REPORT_MODE=$$mode REPORT_CORNER=$$corner \
+      REPORT_DIR=$(PNR_BUILD)/$(1)/report PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+        $(PNR_SCRIPT) flow/scripts/report_corner.tcl \
+        > $(PNR_BUILD)/$(1)/report/$${mode}_$$corner.log 2>&1 || exit 1; \
+      grep -h "^$$mode $$corner: " $(PNR_BUILD)/$(1)/report/$${mode}_$$corner.log; \
+    done; \
+  done
+pnr_modes = $(basename $(notdir $(wildcard $(addprefix constraints/$(1)/,func.sdc mbist.sdc shift.sdc))))
+
+.PHONY: report-final-path report-final-top
+report-final-path:
+	@$(call pnr_corner_report,aclr_path,$(PNR_SLOW_LIBS),$(PNR_FAST_LIBS),$(call pnr_modes,aclr_path))
+report-final-top:
+	@$(call pnr_corner_report,aare_aclr,$(TOP_LIBS) $(call pnr_results,aclr_path)/aclr_path_slow.lib,\
+	  $(subst _SS_,_FF_,$(TOP_LIBS)) $(call pnr_results,aclr_path)/aclr_path_fast.lib,$(call pnr_modes,aare_aclr))
 
 # pictures of each level's latest placed or floorplanned design
 PICTURE_STAGE ?= 3_place
@@ -115,6 +151,19 @@ picture:
 	    PICTURE_PNG=$(PNR_BUILD)/$$level/$(PICTURE_STAGE).png QT_QPA_PLATFORM=offscreen \
 	    openroad -gui -exit -threads $(TOOL_THREADS) flow/scripts/picture.tcl >> $(PNR_BUILD)/$$level/picture.log 2>&1 || exit 1; \
 	  echo "$(PNR_BUILD)/$$level/$(PICTURE_STAGE).png"; \
+	done
+
+# the README's pictures, small, of each level's final layout
+IMAGE_DIR = doc/images
+.PHONY: images
+images:
+	mkdir -p $(IMAGE_DIR)
+	for level in aclr_path aare_aclr; do \
+	  PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(PNR_BUILD)/$$level/results/asap7/$$level/base/6_final.def \
+	    PICTURE_PNG=$(IMAGE_DIR)/$$level.png PICTURE_WIDTH=900 PICTURE_GRID=0 PICTURE_SIGNALS=0 QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -exit -threads $(TOOL_THREADS) flow/scripts/picture.tcl \
+	    > $(PNR_BUILD)/$$level/images.log 2>&1 || exit 1; \
+	  echo "$(IMAGE_DIR)/$$level.png"; \
 	done
 
 # the floorplan and scan targets held on each level's floorplan and placed design

@@ -63,5 +63,8 @@ export SKIP_REPORT_METRICS ?= 1
 export PRE_CTS_TCL  = $(FLOW_DIR)/scripts/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_R
+# Low-threshold buffers take the insertion delay from about 490 to 420 ps. Port paths pay the
+# derates on all of it, since the mean register's clock leaves the pin registers' at the root,
+# and the pin registers' hold padding at the fast corner grows with it.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 10
