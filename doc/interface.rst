@@ -153,10 +153,38 @@ two requests to one partition                          served in arrival order, 
 write while ``rst_n`` is low                           not acknowledged until both resets have ended
 ddc_valid low during the run phase                     abort, STATUS.GAP, DONE set, no check or log
 ddc_valid low during the check phase                   ignored: the check uses stored results
+ddc_valid low before a scheduled origin arrives        ignored; the sample index restarts at the next rise
+ABORT during the check phase                           ignored
+START and BIST_START in one write                      START taken, BIST_START refused
+START and ABORT in one write                           ABORT taken, START refused
+COEF, MASK or LOG access or a fill during the top's    refused: REFUSED set (a partition's memory test
+memory test                                            does not block them)
+BIST_START or a second fill while a fill runs          waits: served once the fill has ended
 =====================================================  ====================================================
 
 A measurement lasts from START to DONE. Firmware may read every other
 register at any time.
+
+Timing of a start: an immediate start takes as origin the sample index in
+the top's DDC pin register plus 4. A scheduled start needs ``START_AT`` at
+least 4 samples after the index at which the START write reaches the core;
+an earlier value waits until the index wraps or restarts after a gap.
+``MEAS_COUNT`` increments when a START is accepted, and that value picks the
+log slot and fills word 3 of its entries, so the first measurement after
+reset writes slot 1.
+
+Values: ``MASK_LIMIT`` and ``SHAPE`` weights are unsigned. Of several
+positions with the same worst margin the first is logged. Write-only
+registers and unused bits read 0, and ``reg_rdata`` is 0 after a write.
+``FRAMES``, ``WARMUP`` and ``MASK_CONFIG`` read back as written; the limits
+stated above apply when they are used. A partition's ``POWER`` registers
+read their sums from the last measurement and are undefined after reset
+until the first measurement clears them.
+
+Latency: a partition register read is acknowledged on the internal bus 4
+core cycles after the request reaches the partition's pins, and a bin read
+after 7. Seen from the register port, a transfer takes a few ``ctrl_clk``
+periods, set by the two synchronizers of the handshake.
 
 Partition ports
 ---------------
