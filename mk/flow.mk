@@ -8,10 +8,8 @@ PNR_PATH_SDC     ?= $(firstword $(wildcard constraints/aclr_path/flow.sdc) const
 PNR_TOP_SDC      ?= $(firstword $(wildcard constraints/aare_aclr/flow.sdc) constraints/aare_aclr/func.sdc)
 include flow/scan.mk
 
-# The platform sets DONT_USE_CELLS itself, so the whole list goes on the command line. Its *xp*
-# pattern also bars the HB delay cells, which hold repair needs: one HB4xp67 gives the hold
-# of three BUFx2 at the fast corner, and the partition's hold cells fell from 3,865 to 2,170.
-PNR_DONT_USE := *x1p*_ASAP7* [A-GI-Z]*xp*_ASAP7* HAxp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+# The platform sets DONT_USE_CELLS itself, so the whole list goes on the command line.
+PNR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
 pnr_results = $(PNR_BUILD)/$(1)/results/asap7/$(1)/base
 PATH_ABSTRACT = $(call pnr_results,aclr_path)/aclr_path.lef

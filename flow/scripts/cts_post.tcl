@@ -26,7 +26,10 @@ proc clock_leaf_nets { net } {
   return $leaves
 }
 
-# each memory clock pin joins the nearest leaf of its own branch
+# Each memory clock pin gets a buffer of its own beside it, driven from the level above the
+# leaf of its own branch nearest to it, so that it sits as deep in the tree as the registers
+# and no leaf drives a long wire to a memory.
+set buffer_cell [lindex $::env(CTS_BUF_LIST) 0]
 foreach pin $sram_clock_pins {
   lassign $pin inst_name pin_name net_name
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
@@ -45,14 +48,29 @@ foreach pin $sram_clock_pins {
       set best_distance $distance
     }
   }
+  set driver [$best getFirstOutput]
+  if { $driver != "NULL" && [[[$driver getInst] getMaster] getName] == $buffer_cell } {
+    set best [[[$driver getInst] findITerm A] getNet]
+  }
   $iterm connect $best
+  insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins "$inst_name/$pin_name"] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name clkbuf_macro -net_name clknet_macro
 }
-utl::info FLW 952 "[llength $sram_clock_pins] memory clock pins joined the register tree."
+utl::info FLW 952 "[llength $sram_clock_pins] memory clock pins joined the register tree, each behind a buffer of its own."
 
 # port budgets follow the built tree, so the constraints are read again before repair
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -setup
+
+# The HB delay cells give hold repair three times a BUFx2's delay at the fast corner for
+# fewer cells, but as repeaters they are slow, so the dont-use list keeps them out of every
+# other repair.
+set delay_cells [get_lib_cells {*/HB*xp67_ASAP7*}]
+unset_dont_use $delay_cells
+repair_timing_helper -hold
+set_dont_use $delay_cells
 detailed_placement

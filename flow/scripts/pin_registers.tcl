@@ -103,18 +103,25 @@ proc pin_free_rows { } {
   set boxes {}
   foreach inst [$block getInsts] {
     if { [$inst isPlaced] && [$inst getPlacementStatus] in {FIRM LOCKED COVER} } {
-      lappend boxes [$inst getBBox]
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
+  # A pin register keeps 2 um from a full blockage, so that the ties and buffers that repair
+  # puts beside it land outside the blockage too.
+  set margin [ord::microns_to_dbu 2.0]
   foreach blockage [$block getBlockages] {
     if { ![$blockage isSoft] && [$blockage getMaxDensity] == 0 } {
-      lappend boxes [$blockage getBBox]
+      set box [$blockage getBBox]
+      lappend boxes [list [expr { [$box xMin] - $margin }] [expr { [$box yMin] - $margin }] \
+        [expr { [$box xMax] + $margin }] [expr { [$box yMax] + $margin }]]
     }
   }
   foreach box $boxes {
-    set y [expr { $first + max(0, ([$box yMin] - $first) / $height) * $height }]
-    for { } { $y < [$box yMax] } { incr y $height } {
-      dict lappend taken $y [list [$box xMin] [$box xMax]]
+    lassign $box x1 y1 x2 y2
+    set y [expr { $first + max(0, ($y1 - $first) / $height) * $height }]
+    for { } { $y < $y2 } { incr y $height } {
+      dict lappend taken $y [list $x1 $x2]
     }
   }
   set free {}

@@ -29,5 +29,7 @@ report_clock_latency -include_internal_latency > $stem.latency.rpt
 proc ps { seconds } {
   return [format "%.1f" [expr { 1e12 * $seconds }]]
 }
-puts "$tag setup wns [ps [expr { min(0, [sta::worst_slack_cmd max]) }]] tns [ps [sta::total_negative_slack_cmd max]],\
- hold wns [ps [expr { min(0, [sta::worst_slack_cmd min]) }]] tns [ps [sta::total_negative_slack_cmd min]] (ps)"
+set setup [sta::worst_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+puts "$tag setup wns [ps [expr { min(0, $setup) }]] tns [ps [sta::total_negative_slack_cmd max]] worst [ps $setup],\
+ hold wns [ps [expr { min(0, $hold) }]] tns [ps [sta::total_negative_slack_cmd min]] worst [ps $hold] (ps)"
