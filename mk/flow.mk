@@ -158,7 +158,7 @@ images:
 	mkdir -p $(IMAGE_DIR)
 	for level in aclr_path aare_aclr; do \
 	  PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(PNR_BUILD)/$$level/results/asap7/$$level/base/6_final.def \
-	    PICTURE_PNG=$(IMAGE_DIR)/$$level.png PICTURE_WIDTH=900 PICTURE_GRID=0 PICTURE_SIGNALS=0 QT_QPA_PLATFORM=offscreen \
+	    PICTURE_PNG=$(IMAGE_DIR)/$$level.png PICTURE_WIDTH=640 PICTURE_GRID=0 PICTURE_SIGNALS=0 QT_QPA_PLATFORM=offscreen \
 	    openroad -gui -exit -threads $(TOOL_THREADS) flow/scripts/picture.tcl \
 	    > $(PNR_BUILD)/$$level/images.log 2>&1 || exit 1; \
 	  echo "$(IMAGE_DIR)/$$level.png"; \
