@@ -33,7 +33,7 @@ interface aclr_reg_port (
     return scramble;
   endfunction
 
-  // The controller drives on the falling edge of ctrl_clk and samples there,
+  // the controller drives on the falling edge of ctrl_clk and samples there,
   // so the block sees stable inputs on its rising edge and no edge races.
 
   task automatic scramble_idle();
@@ -153,7 +153,7 @@ interface aclr_reg_port (
     seen_wdata = wdata;
   end
 
-  // Either reset reaches reg_ack through a synchronizer and two flip-flops,
+  // either reset reaches reg_ack through a synchronizer and two flip-flops,
   // so reg_ack may stay high for three ctrl_clk edges after an assertion.
   always @(negedge ctrl_clk) begin
     if (!rst_n || !ctrl_rst_n || reset_hit) begin

@@ -199,8 +199,7 @@ module tb_aare_aclr;
   end
 
   // sample stream
-  //
-  // Samples change on the falling edge of clk and the core takes them on the
+  // samples change on the falling edge of clk and the core takes them on the
   // rising edge. index is the sample index of the pair on the pins, counted
   // as the specification defines it. After rst_n the bench drops ddc_valid
   // for one cycle so that the index it counts cannot depend on when the core
@@ -445,9 +444,8 @@ module tb_aare_aclr;
   endtask
 
   // resets
-  //
-  // Reset edges are placed half a core cycle away from any rising edge of clk,
-  // so the asynchronous assertion never meets a clock edge in zero time.
+  // reset edges come an eighth of a cycle after a falling edge of clk, so an
+  // asynchronous assertion never meets a rising edge in zero time
   task automatic off_edge();
     @(negedge clk);
     #(clk_period / 8.0);
@@ -517,7 +515,7 @@ module tb_aare_aclr;
     wait_status_clear(FILL_BUSY, 100, "FILL_BUSY after setup");
   endtask
 
-  // The origin must lie far enough ahead for both writes to reach the core.
+  // the origin must lie far enough ahead for both writes to reach the core
   task automatic schedule_at(input logic [31:0] at, input bit use_window);
     logic [31:0] start_index;
     origin = at;

@@ -26,9 +26,9 @@ task automatic test_workload();
   check_results("workload");
   finish_measurement("workload");
 
-  // The second measurement differs in FRAMES, so the difference of the two
+  // the second measurement differs in FRAMES, so the difference of the two
   // times from origin to irq_done is the frame period at the accumulators.
-  // It also runs every path on the same samples, with coefficients of both
+  // it also runs every path on the same samples, with coefficients of both
   // signs above half scale in every tap and lane, so the four partitions must
   // give the same results.
   second_frames = first_frames > 4 ? 4 : first_frames + 4;
@@ -83,7 +83,7 @@ task automatic prepare_mirror();
   for (int entry = 0; entry < 33; entry += 4)
     write_reg(BROADCAST + P_SHAPE + 16'(entry), 32'(random_below(32769)));
   write_reg(BROADCAST + P_VIDEO, 32'(random_below(16)));
-  write_reg(MASK_CONFIG, {19'h0, 5'(random_below(8)), 1'b0, 7'(1 + random_below(64))});
+  write_reg(MASK_CONFIG, {19'h0, 5'(random_below(8)), 1'b0, 7'(60 + random_below(68))});
   wait_status_clear(FILL_BUSY, 100, "FILL_BUSY after the coefficient writes");
 endtask
 
@@ -232,8 +232,8 @@ task automatic test_alarm();
   finish_measurement("alarm");
 endtask
 
-// The transfer runs while one reset is pulsed; offset counts ctrl_clk cycles
-// from the rising edge of reg_req. Which reset: 0 rst_n, 1 ctrl_rst_n, 2 both.
+// a register transfer with a reset pulse in it, offset ctrl_clk cycles after
+// reg_req rises (which: 0 rst_n, 1 ctrl_rst_n, 2 both)
 logic [31:0] frames_now = 32'd16;
 int reset_state = 0;
 int sweep_done_before = 0;
@@ -586,7 +586,7 @@ task automatic test_abort();
   logic [31:0] log_before [0:15];
   logic [31:0] start_index;
   logic [15:0] address;
-  int offsets [0:4];
+  int offsets [0:7];
   bit seen;
 
   bring_up();
@@ -622,7 +622,10 @@ task automatic test_abort();
   offsets[2] = 512 + 300 + random_below(200);
   offsets[3] = 512 * case_warmup + random_below(64);
   offsets[4] = stim_count - 1 - random_below(64);
-  for (int i = 0; i < 5; i++) begin
+  offsets[5] = 512 * case_warmup + 256 + random_below(64);
+  offsets[6] = 1023 - random_below(16);
+  offsets[7] = 1024 + 128 + random_below(64);
+  for (int i = 0; i < 8; i++) begin
     schedule_start(500 + random_below(512), 1'b1);
     wait_index(origin + 32'(offsets[i]) - 32'd40);
     done_not_before = 0;
