@@ -44,8 +44,10 @@ Plan review
      - high
      - The clock splits at the pin into an ungated register branch and a
        gated datapath branch; every gate is forced open during reset.
-     - run ``results`` (every partition result read after irq_done), run
-       ``resets``, the four-state reset simulation
+     - runs ``workload`` and ``channels`` (every partition's POWER
+       registers read after irq_done), ``reset_traffic`` (core reset during
+       a run, then a clean measurement), and the four-state run of
+       ``reset_both``
    * - R4
      - A reset synchronized only in its own domain lets a posted write be
        acknowledged and lost, or a transfer be replayed after release.
@@ -53,8 +55,10 @@ Plan review
      - Each reset is synchronized into both domains, both halves of the
        crossing are held in reset while either is asserted, and reg_ack
        stays low meanwhile.
-     - runs ``resets`` (each reset alone in every cycle of a transfer) and
-       ``reset_both`` (both at the minimum length from a random start)
+     - runs ``reset_transfer`` (each reset alone in every ctrl_clk cycle of
+       a read and a write, and an access in the first cycle after each
+       reset) and ``reset_both`` (both at the minimum length from a random
+       start, two seeds)
    * - R5
      - One lane of a two-sample stream would take 1,024 cycles a frame and
        alias the outer half of the band.
@@ -68,7 +72,7 @@ Plan review
      - medium
      - Such a request is answered at once with a busy status and changes
        nothing.
-     - run ``busy``
+     - run ``readout``
    * - R7
      - The 13 partition macros have 655 um of pin sides, more than the
        outer edges of a partition give.
@@ -124,7 +128,8 @@ Second review
      - Each synchronizer output passes two more flip-flops without
        asynchronous reset in the receiving domain, and only their output
        resets logic. The minimum reset length includes them.
-     - runs ``resets`` and ``reset_both``; the crossing check of sign-off
+     - runs ``reset_transfer``, ``reset_traffic`` and ``reset_both``; the
+       crossing check of sign-off
    * - S2
      - A run aborted while the branch-0 mark is inside the gated broadcast
        pipeline leaves the mark frozen there, and the next run loads its
@@ -134,12 +139,12 @@ Second review
        outside a run, marks are made only during a run, partitions ignore
        marks outside a run, and ``seq_clear`` empties every unit's mark
        pipeline.
-     - run ``abort`` (aborts at several phases of a frame, then a clean
-       measurement)
+     - run ``abort`` (a gap abort, ABORT before the origin and at seven
+       phases of a frame, then a clean measurement equal to the model)
    * - S3
      - A measurement start during BIST, and coefficient writes during a
        run, had no stated outcome.
      - medium
      - A start during BIST is refused, coefficient, mask and log accesses
        during a run are refused, and a refusal sets a sticky status bit.
-     - run ``busy``
+     - run ``readout``
