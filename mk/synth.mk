@@ -192,8 +192,10 @@ $(CI_DIR)/%/reports.done: $(CI_DIR)/%/layout.done scripts/ci_timing.tcl scripts/
 		$(PNR_SCRIPT) scripts/ci_layout.tcl,$(@D)/reports/layout.log)
 	@touch $@
 
+# the top's constraints put the ports of the last chain on ctrl_clk
 ci_flow_check = python3 scripts/ci_flow_check.py --level $(1) --flow $(PNR_BUILD)/$(1) --reports $(2) \
-	--pending signoff/pending --modes $(CI_MODES) --corners $(CI_CORNERS)
+	--pending signoff/pending --modes $(CI_MODES) --corners $(CI_CORNERS) \
+	$(if $(filter aare_aclr,$(1)),--last-chain-clock ctrl_clk)
 
 $(addprefix ci-flow-check-,$(CI_LEVELS)): ci-flow-check-%: $(CI_DIR)/%/reports.done
 	@$(call ci_flow_check,$*,$(CI_DIR)/$*/reports)

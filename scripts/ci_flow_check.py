@@ -58,6 +58,16 @@ def unmatched_names(logs):
     return sorted(names)
 
 
+def last_chain_clocks(logs):
+    chains = {}
+    for log in logs:
+        for match in re.finditer(r"Chain (\d+): (\S+), \d+ flip-flops", read_text(log)):
+            chains[int(match.group(1))] = match.group(2)
+    if not chains:
+        raise Unread("no scan chains in the logs of the flow")
+    return chains
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
@@ -66,6 +76,7 @@ def main():
     parser.add_argument("--pending", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--last-chain-clock", help="the clock whose flops alone the last chain holds")
     args = parser.parse_args()
 
     level = args.level
@@ -93,6 +104,12 @@ def main():
         unmatched = unmatched_names(flow_logs + timing_logs)
         item("unmatched", bool(unmatched), f"{len(unmatched)} constraints that match nothing"
              + "".join(f"\n      {line}" for line in unmatched[:10]))
+
+        if args.last_chain_clock:
+            chains = last_chain_clocks(flow_logs)
+            last = max(chains)
+            held = sorted(index for index, clock in chains.items() if clock == args.last_chain_clock)
+            item("last_chain", held != [last], f"{args.last_chain_clock} on chains {held}, last chain {last}")
 
         for mode in args.modes:
             for corner in args.corners:
