@@ -68,3 +68,5 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # and the pin registers' hold padding at the fast corner grows with it.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 10
+# The global route's estimates read the filter's sums some 10 ps better than the extraction.
+export SETUP_SLACK_MARGIN = 10
