@@ -108,10 +108,10 @@ CI_MODES := func mbist shift
 CI_CORNERS := slow fast
 CI_FLOW_FILES := mk/flow.mk $(wildcard flow/*.mk flow/*/*.mk flow/*/*.tcl)
 
-# the layout runs on constraints with scan_en and test_mode free, and the top's clock tree
-# on the partition's views from after its own tree
+# the layout runs on constraints with scan_en and test_mode free, and the top on the views of
+# the routed partition
 CI_FLOW_VARS := PNR_PATH_SDC=constraints/aclr_path/flow.sdc PNR_TOP_SDC=constraints/aare_aclr/flow.sdc \
-	PATH_ABSTRACT_STAGE=4_cts
+	PATH_ABSTRACT_STAGE=5_route
 
 aclr_path_FILES = $(PATH_FILES)
 aclr_path_LIBS = $(PATH_LIBS)
@@ -127,20 +127,10 @@ ci_logged = start=$$(date +%s); { $(2); } >$(3) 2>&1; status=$$?; \
 	echo "$(1): exit $$status after $$(( $$(date +%s) - start )) s ($(3))"; \
 	[ $$status = 0 ] || { tail -n 30 $(3); exit $$status; }
 
-# sign-off needs a typical view of the partition as well, which the abstract target does not
-# write yet
-PATH_TYPICAL_VIEW = $(call pnr_results,aclr_path)/aclr_path_typical.lib
-ci_typical_view = [ $(PATH_TYPICAL_VIEW) -nt $(call pnr_results,aclr_path)/4_cts.odb ] || \
-	ABSTRACT_LIBS='$(subst _SS_,_TT_,$(PATH_LIBS))' ABSTRACT_CORNER=typical \
-	ABSTRACT_ODB=$(call pnr_results,aclr_path)/4_cts.odb ABSTRACT_SDC=$(abspath constraints/aclr_path/flow.sdc) \
-	ABSTRACT_DIR=$(call pnr_results,aclr_path) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	$(PNR_SCRIPT) flow/scripts/abstract.tcl
-
 $(CI_DIR)/aclr_path/layout.done: $(PATH_NETLIST) $(wildcard constraints/aclr_path/*.sdc) $(CI_FLOW_FILES)
 	@mkdir -p $(@D)
 	@$(call ci_logged,route-path,$(MAKE) --no-print-directory route-path $(CI_FLOW_VARS),$(@D)/route.log)
 	@$(call ci_logged,abstract-path,$(MAKE) --no-print-directory abstract-path $(CI_FLOW_VARS),$(@D)/abstract.log)
-	@$(call ci_logged,typical view,$(ci_typical_view),$(@D)/abstract_typical.log)
 	@touch $@
 
 $(CI_DIR)/aare_aclr/layout.done: $(CI_DIR)/aclr_path/layout.done $(TOP_NETLIST) $(wildcard constraints/aare_aclr/*.sdc) \
