@@ -324,11 +324,14 @@ at most 12 um that hold only wires and their repeaters. The DDC pins stand at
 the south end of the spine in path order, and every other pin on the west
 edge.
 
-The first estimate is a partition core of about 202 x 155 um at 63%
-starting utilization, a spine of about 100 um and channels of 12 um, for a
-die of about 516 x 322 um. The outline is derived again from the first
-synthesis in the implementation notes (Aare-ACLR integration notes, section
-Floorplan).
+The first estimate of the plan was a partition core of about 202 x 155 um.
+From the synthesized partition (82,064 cells, 12,748 um2) and its macros
+(9,691 um2) at 63% starting utilization, counted as cells and macros over
+the core, the core is 215.136 x 166.32 um (3,984 sites by 616 rows, 62.7%),
+inside a 1.08 um margin. With a spine of 100 um for three macro columns and
+two logic strips, and channels of 12 um, the die is 548.1 x 351.6 um
+(1.56:1). The derivation is in the integration notes (Aare-ACLR integration
+notes, section Floorplan).
 
 Power grid
 ----------

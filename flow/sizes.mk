@@ -1,11 +1,11 @@
 # outline of both levels, in microns; every size is a multiple of 0.048 um so that mirrored
 # copies of the partition keep their pins on the top's tracks
 
-# partition: 3688 sites by 568 rows inside a 1.08 um margin, so that the synthesized cells
-# (13,122 um2) fill 63% of the core less its macros (9,691 um2)
+# partition: 3984 sites by 616 rows inside a 1.08 um margin, so that the synthesized cells
+# (12,748 um2) and the macros (9,691 um2) fill 63% of the core, the plan's starting utilization
 PATH_MARGIN := 1.08
-PATH_CORE_WIDTH := 199.152
-PATH_CORE_HEIGHT := 153.36
+PATH_CORE_WIDTH := 215.136
+PATH_CORE_HEIGHT := 166.32
 PATH_WIDTH := $(shell echo "$(PATH_CORE_WIDTH) + 2 * $(PATH_MARGIN)" | bc)
 PATH_HEIGHT := $(shell echo "$(PATH_CORE_HEIGHT) + 2 * $(PATH_MARGIN)" | bc)
 

@@ -61,11 +61,13 @@ if { $stage == "floorplan" } {
         - [um [$plain getWidth]] * 0.27 }]
     }
   }
-  set start [expr { ($cell_area - $scan_growth) / $free_area }]
+  set core_area [expr { [um [$core dx]] * [um [$core dy]] }]
+  set start [expr { ($cell_area - $scan_growth + $macro_area) / $core_area }]
   if { $level == "aclr_path" } {
     check utilization [expr { abs($start - 0.63) <= 0.02 }] \
-      [format "%.1f%% of the core less its macros at the start, target 63%%" [expr { 100 * $start }]]
+      [format "%.1f%% of the core in cells and macros at the start, target 63%%" [expr { 100 * $start }]]
   } else {
+    set start [expr { ($cell_area - $scan_growth) / $free_area }]
     check utilization [expr { $start <= 0.63 }] \
       [format "%.1f%% of the core less its macros at the start, at most 63%%" [expr { 100 * $start }]]
   }

@@ -1,286 +1,314 @@
-# written by scripts/bumps.py from the top's grid: 10 x 7 bumps, pitch 50 um
+# written by scripts/bumps.py from the top's grid: 11 x 7 bumps, pitch 50 um
 [power]
 sources.VDD = [
-  ["M9", 34.784, 6.816],
-  ["M9", 34.784, 10.816],
-  ["M9", 34.784, 14.816],
-  ["M9", 34.784, 18.816],
-  ["M9", 34.784, 106.816],
-  ["M9", 34.784, 110.816],
-  ["M9", 34.784, 114.816],
-  ["M9", 34.784, 118.816],
-  ["M9", 34.784, 206.816],
-  ["M9", 34.784, 210.816],
-  ["M9", 34.784, 214.816],
-  ["M9", 34.784, 218.816],
-  ["M9", 34.784, 306.816],
-  ["M9", 34.784, 310.816],
-  ["M9", 34.784, 314.816],
-  ["M9", 34.784, 318.816],
-  ["M9", 84.784, 56.816],
-  ["M9", 84.784, 60.816],
-  ["M9", 84.784, 64.816],
-  ["M9", 84.784, 68.816],
-  ["M9", 84.784, 156.816],
-  ["M9", 84.784, 160.816],
-  ["M9", 84.784, 164.816],
-  ["M9", 84.784, 168.816],
-  ["M9", 84.784, 256.816],
-  ["M9", 84.784, 260.816],
-  ["M9", 84.784, 264.816],
-  ["M9", 84.784, 268.816],
-  ["M9", 134.784, 6.816],
-  ["M9", 134.784, 10.816],
-  ["M9", 134.784, 14.816],
-  ["M9", 134.784, 18.816],
-  ["M9", 134.784, 106.816],
-  ["M9", 134.784, 110.816],
-  ["M9", 134.784, 114.816],
-  ["M9", 134.784, 118.816],
-  ["M9", 134.784, 206.816],
-  ["M9", 134.784, 210.816],
-  ["M9", 134.784, 214.816],
-  ["M9", 134.784, 218.816],
-  ["M9", 134.784, 306.816],
-  ["M9", 134.784, 310.816],
-  ["M9", 134.784, 314.816],
-  ["M9", 134.784, 318.816],
-  ["M9", 184.784, 56.816],
-  ["M9", 184.784, 60.816],
-  ["M9", 184.784, 64.816],
-  ["M9", 184.784, 68.816],
-  ["M9", 184.784, 156.816],
-  ["M9", 184.784, 160.816],
-  ["M9", 184.784, 164.816],
-  ["M9", 184.784, 168.816],
-  ["M9", 184.784, 256.816],
-  ["M9", 184.784, 260.816],
-  ["M9", 184.784, 264.816],
-  ["M9", 184.784, 268.816],
-  ["M9", 234.784, 6.816],
-  ["M9", 234.784, 10.816],
-  ["M9", 234.784, 14.816],
-  ["M9", 234.784, 18.816],
-  ["M9", 234.784, 106.816],
-  ["M9", 234.784, 110.816],
-  ["M9", 234.784, 114.816],
-  ["M9", 234.784, 118.816],
-  ["M9", 234.784, 206.816],
-  ["M9", 234.784, 210.816],
-  ["M9", 234.784, 214.816],
-  ["M9", 234.784, 218.816],
-  ["M9", 234.784, 306.816],
-  ["M9", 234.784, 310.816],
-  ["M9", 234.784, 314.816],
-  ["M9", 234.784, 318.816],
-  ["M9", 284.784, 56.816],
-  ["M9", 284.784, 60.816],
-  ["M9", 284.784, 64.816],
-  ["M9", 284.784, 68.816],
-  ["M9", 284.784, 156.816],
-  ["M9", 284.784, 160.816],
-  ["M9", 284.784, 164.816],
-  ["M9", 284.784, 168.816],
-  ["M9", 284.784, 256.816],
-  ["M9", 284.784, 260.816],
-  ["M9", 284.784, 264.816],
-  ["M9", 284.784, 268.816],
-  ["M9", 334.784, 6.816],
-  ["M9", 334.784, 10.816],
-  ["M9", 334.784, 14.816],
-  ["M9", 334.784, 18.816],
-  ["M9", 334.784, 106.816],
-  ["M9", 334.784, 110.816],
-  ["M9", 334.784, 114.816],
-  ["M9", 334.784, 118.816],
-  ["M9", 334.784, 206.816],
-  ["M9", 334.784, 210.816],
-  ["M9", 334.784, 214.816],
-  ["M9", 334.784, 218.816],
-  ["M9", 334.784, 306.816],
-  ["M9", 334.784, 310.816],
-  ["M9", 334.784, 314.816],
-  ["M9", 334.784, 318.816],
-  ["M9", 384.784, 56.816],
-  ["M9", 384.784, 60.816],
-  ["M9", 384.784, 64.816],
-  ["M9", 384.784, 68.816],
-  ["M9", 384.784, 156.816],
-  ["M9", 384.784, 160.816],
-  ["M9", 384.784, 164.816],
-  ["M9", 384.784, 168.816],
-  ["M9", 384.784, 256.816],
-  ["M9", 384.784, 260.816],
-  ["M9", 384.784, 264.816],
-  ["M9", 384.784, 268.816],
-  ["M9", 434.784, 6.816],
-  ["M9", 434.784, 10.816],
-  ["M9", 434.784, 14.816],
-  ["M9", 434.784, 18.816],
-  ["M9", 434.784, 106.816],
-  ["M9", 434.784, 110.816],
-  ["M9", 434.784, 114.816],
-  ["M9", 434.784, 118.816],
-  ["M9", 434.784, 206.816],
-  ["M9", 434.784, 210.816],
-  ["M9", 434.784, 214.816],
-  ["M9", 434.784, 218.816],
-  ["M9", 434.784, 306.816],
-  ["M9", 434.784, 310.816],
-  ["M9", 434.784, 314.816],
-  ["M9", 434.784, 318.816],
-  ["M9", 484.784, 56.816],
-  ["M9", 484.784, 60.816],
-  ["M9", 484.784, 64.816],
-  ["M9", 484.784, 68.816],
-  ["M9", 484.784, 156.816],
-  ["M9", 484.784, 160.816],
-  ["M9", 484.784, 164.816],
-  ["M9", 484.784, 168.816],
-  ["M9", 484.784, 256.816],
-  ["M9", 484.784, 260.816],
-  ["M9", 484.784, 264.816],
-  ["M9", 484.784, 268.816],
+  ["M9", 25.768, 19.776],
+  ["M9", 25.768, 23.776],
+  ["M9", 25.768, 27.776],
+  ["M9", 25.768, 31.776],
+  ["M9", 25.768, 119.776],
+  ["M9", 25.768, 123.776],
+  ["M9", 25.768, 127.776],
+  ["M9", 25.768, 131.776],
+  ["M9", 25.768, 219.776],
+  ["M9", 25.768, 223.776],
+  ["M9", 25.768, 227.776],
+  ["M9", 25.768, 231.776],
+  ["M9", 25.768, 319.776],
+  ["M9", 25.768, 323.776],
+  ["M9", 25.768, 327.776],
+  ["M9", 25.768, 331.776],
+  ["M9", 75.768, 69.776],
+  ["M9", 75.768, 73.776],
+  ["M9", 75.768, 77.776],
+  ["M9", 75.768, 81.776],
+  ["M9", 75.768, 169.776],
+  ["M9", 75.768, 173.776],
+  ["M9", 75.768, 177.776],
+  ["M9", 75.768, 181.776],
+  ["M9", 75.768, 269.776],
+  ["M9", 75.768, 273.776],
+  ["M9", 75.768, 277.776],
+  ["M9", 75.768, 281.776],
+  ["M9", 125.768, 19.776],
+  ["M9", 125.768, 23.776],
+  ["M9", 125.768, 27.776],
+  ["M9", 125.768, 31.776],
+  ["M9", 125.768, 119.776],
+  ["M9", 125.768, 123.776],
+  ["M9", 125.768, 127.776],
+  ["M9", 125.768, 131.776],
+  ["M9", 125.768, 219.776],
+  ["M9", 125.768, 223.776],
+  ["M9", 125.768, 227.776],
+  ["M9", 125.768, 231.776],
+  ["M9", 125.768, 319.776],
+  ["M9", 125.768, 323.776],
+  ["M9", 125.768, 327.776],
+  ["M9", 125.768, 331.776],
+  ["M9", 175.768, 69.776],
+  ["M9", 175.768, 73.776],
+  ["M9", 175.768, 77.776],
+  ["M9", 175.768, 81.776],
+  ["M9", 175.768, 169.776],
+  ["M9", 175.768, 173.776],
+  ["M9", 175.768, 177.776],
+  ["M9", 175.768, 181.776],
+  ["M9", 175.768, 269.776],
+  ["M9", 175.768, 273.776],
+  ["M9", 175.768, 277.776],
+  ["M9", 175.768, 281.776],
+  ["M9", 225.768, 19.776],
+  ["M9", 225.768, 23.776],
+  ["M9", 225.768, 27.776],
+  ["M9", 225.768, 31.776],
+  ["M9", 225.768, 119.776],
+  ["M9", 225.768, 123.776],
+  ["M9", 225.768, 127.776],
+  ["M9", 225.768, 131.776],
+  ["M9", 225.768, 219.776],
+  ["M9", 225.768, 223.776],
+  ["M9", 225.768, 227.776],
+  ["M9", 225.768, 231.776],
+  ["M9", 225.768, 319.776],
+  ["M9", 225.768, 323.776],
+  ["M9", 225.768, 327.776],
+  ["M9", 225.768, 331.776],
+  ["M9", 275.768, 69.776],
+  ["M9", 275.768, 73.776],
+  ["M9", 275.768, 77.776],
+  ["M9", 275.768, 81.776],
+  ["M9", 275.768, 169.776],
+  ["M9", 275.768, 173.776],
+  ["M9", 275.768, 177.776],
+  ["M9", 275.768, 181.776],
+  ["M9", 275.768, 269.776],
+  ["M9", 275.768, 273.776],
+  ["M9", 275.768, 277.776],
+  ["M9", 275.768, 281.776],
+  ["M9", 325.768, 19.776],
+  ["M9", 325.768, 23.776],
+  ["M9", 325.768, 27.776],
+  ["M9", 325.768, 31.776],
+  ["M9", 325.768, 119.776],
+  ["M9", 325.768, 123.776],
+  ["M9", 325.768, 127.776],
+  ["M9", 325.768, 131.776],
+  ["M9", 325.768, 219.776],
+  ["M9", 325.768, 223.776],
+  ["M9", 325.768, 227.776],
+  ["M9", 325.768, 231.776],
+  ["M9", 325.768, 319.776],
+  ["M9", 325.768, 323.776],
+  ["M9", 325.768, 327.776],
+  ["M9", 325.768, 331.776],
+  ["M9", 375.768, 69.776],
+  ["M9", 375.768, 73.776],
+  ["M9", 375.768, 77.776],
+  ["M9", 375.768, 81.776],
+  ["M9", 375.768, 169.776],
+  ["M9", 375.768, 173.776],
+  ["M9", 375.768, 177.776],
+  ["M9", 375.768, 181.776],
+  ["M9", 375.768, 269.776],
+  ["M9", 375.768, 273.776],
+  ["M9", 375.768, 277.776],
+  ["M9", 375.768, 281.776],
+  ["M9", 425.768, 19.776],
+  ["M9", 425.768, 23.776],
+  ["M9", 425.768, 27.776],
+  ["M9", 425.768, 31.776],
+  ["M9", 425.768, 119.776],
+  ["M9", 425.768, 123.776],
+  ["M9", 425.768, 127.776],
+  ["M9", 425.768, 131.776],
+  ["M9", 425.768, 219.776],
+  ["M9", 425.768, 223.776],
+  ["M9", 425.768, 227.776],
+  ["M9", 425.768, 231.776],
+  ["M9", 425.768, 319.776],
+  ["M9", 425.768, 323.776],
+  ["M9", 425.768, 327.776],
+  ["M9", 425.768, 331.776],
+  ["M9", 475.768, 69.776],
+  ["M9", 475.768, 73.776],
+  ["M9", 475.768, 77.776],
+  ["M9", 475.768, 81.776],
+  ["M9", 475.768, 169.776],
+  ["M9", 475.768, 173.776],
+  ["M9", 475.768, 177.776],
+  ["M9", 475.768, 181.776],
+  ["M9", 475.768, 269.776],
+  ["M9", 475.768, 273.776],
+  ["M9", 475.768, 277.776],
+  ["M9", 475.768, 281.776],
+  ["M9", 525.768, 19.776],
+  ["M9", 525.768, 23.776],
+  ["M9", 525.768, 27.776],
+  ["M9", 525.768, 31.776],
+  ["M9", 525.768, 119.776],
+  ["M9", 525.768, 123.776],
+  ["M9", 525.768, 127.776],
+  ["M9", 525.768, 131.776],
+  ["M9", 525.768, 219.776],
+  ["M9", 525.768, 223.776],
+  ["M9", 525.768, 227.776],
+  ["M9", 525.768, 231.776],
+  ["M9", 525.768, 319.776],
+  ["M9", 525.768, 323.776],
+  ["M9", 525.768, 327.776],
+  ["M9", 525.768, 331.776],
 ]
 sources.VSS = [
-  ["M9", 29.784, 56.816],
-  ["M9", 29.784, 60.816],
-  ["M9", 29.784, 64.816],
-  ["M9", 29.784, 68.816],
-  ["M9", 29.784, 156.816],
-  ["M9", 29.784, 160.816],
-  ["M9", 29.784, 164.816],
-  ["M9", 29.784, 168.816],
-  ["M9", 29.784, 256.816],
-  ["M9", 29.784, 260.816],
-  ["M9", 29.784, 264.816],
-  ["M9", 29.784, 268.816],
-  ["M9", 79.784, 6.816],
-  ["M9", 79.784, 10.816],
-  ["M9", 79.784, 14.816],
-  ["M9", 79.784, 18.816],
-  ["M9", 79.784, 106.816],
-  ["M9", 79.784, 110.816],
-  ["M9", 79.784, 114.816],
-  ["M9", 79.784, 118.816],
-  ["M9", 79.784, 206.816],
-  ["M9", 79.784, 210.816],
-  ["M9", 79.784, 214.816],
-  ["M9", 79.784, 218.816],
-  ["M9", 79.784, 306.816],
-  ["M9", 79.784, 310.816],
-  ["M9", 79.784, 314.816],
-  ["M9", 79.784, 318.816],
-  ["M9", 129.784, 56.816],
-  ["M9", 129.784, 60.816],
-  ["M9", 129.784, 64.816],
-  ["M9", 129.784, 68.816],
-  ["M9", 129.784, 156.816],
-  ["M9", 129.784, 160.816],
-  ["M9", 129.784, 164.816],
-  ["M9", 129.784, 168.816],
-  ["M9", 129.784, 256.816],
-  ["M9", 129.784, 260.816],
-  ["M9", 129.784, 264.816],
-  ["M9", 129.784, 268.816],
-  ["M9", 179.784, 6.816],
-  ["M9", 179.784, 10.816],
-  ["M9", 179.784, 14.816],
-  ["M9", 179.784, 18.816],
-  ["M9", 179.784, 106.816],
-  ["M9", 179.784, 110.816],
-  ["M9", 179.784, 114.816],
-  ["M9", 179.784, 118.816],
-  ["M9", 179.784, 206.816],
-  ["M9", 179.784, 210.816],
-  ["M9", 179.784, 214.816],
-  ["M9", 179.784, 218.816],
-  ["M9", 179.784, 306.816],
-  ["M9", 179.784, 310.816],
-  ["M9", 179.784, 314.816],
-  ["M9", 179.784, 318.816],
-  ["M9", 229.784, 56.816],
-  ["M9", 229.784, 60.816],
-  ["M9", 229.784, 64.816],
-  ["M9", 229.784, 68.816],
-  ["M9", 229.784, 156.816],
-  ["M9", 229.784, 160.816],
-  ["M9", 229.784, 164.816],
-  ["M9", 229.784, 168.816],
-  ["M9", 229.784, 256.816],
-  ["M9", 229.784, 260.816],
-  ["M9", 229.784, 264.816],
-  ["M9", 229.784, 268.816],
-  ["M9", 279.784, 6.816],
-  ["M9", 279.784, 10.816],
-  ["M9", 279.784, 14.816],
-  ["M9", 279.784, 18.816],
-  ["M9", 279.784, 106.816],
-  ["M9", 279.784, 110.816],
-  ["M9", 279.784, 114.816],
-  ["M9", 279.784, 118.816],
-  ["M9", 279.784, 206.816],
-  ["M9", 279.784, 210.816],
-  ["M9", 279.784, 214.816],
-  ["M9", 279.784, 218.816],
-  ["M9", 279.784, 306.816],
-  ["M9", 279.784, 310.816],
-  ["M9", 279.784, 314.816],
-  ["M9", 279.784, 318.816],
-  ["M9", 329.784, 56.816],
-  ["M9", 329.784, 60.816],
-  ["M9", 329.784, 64.816],
-  ["M9", 329.784, 68.816],
-  ["M9", 329.784, 156.816],
-  ["M9", 329.784, 160.816],
-  ["M9", 329.784, 164.816],
-  ["M9", 329.784, 168.816],
-  ["M9", 329.784, 256.816],
-  ["M9", 329.784, 260.816],
-  ["M9", 329.784, 264.816],
-  ["M9", 329.784, 268.816],
-  ["M9", 379.784, 6.816],
-  ["M9", 379.784, 10.816],
-  ["M9", 379.784, 14.816],
-  ["M9", 379.784, 18.816],
-  ["M9", 379.784, 106.816],
-  ["M9", 379.784, 110.816],
-  ["M9", 379.784, 114.816],
-  ["M9", 379.784, 118.816],
-  ["M9", 379.784, 206.816],
-  ["M9", 379.784, 210.816],
-  ["M9", 379.784, 214.816],
-  ["M9", 379.784, 218.816],
-  ["M9", 379.784, 306.816],
-  ["M9", 379.784, 310.816],
-  ["M9", 379.784, 314.816],
-  ["M9", 379.784, 318.816],
-  ["M9", 429.784, 56.816],
-  ["M9", 429.784, 60.816],
-  ["M9", 429.784, 64.816],
-  ["M9", 429.784, 68.816],
-  ["M9", 429.784, 156.816],
-  ["M9", 429.784, 160.816],
-  ["M9", 429.784, 164.816],
-  ["M9", 429.784, 168.816],
-  ["M9", 429.784, 256.816],
-  ["M9", 429.784, 260.816],
-  ["M9", 429.784, 264.816],
-  ["M9", 429.784, 268.816],
-  ["M9", 479.784, 6.816],
-  ["M9", 479.784, 10.816],
-  ["M9", 479.784, 14.816],
-  ["M9", 479.784, 18.816],
-  ["M9", 479.784, 106.816],
-  ["M9", 479.784, 110.816],
-  ["M9", 479.784, 114.816],
-  ["M9", 479.784, 118.816],
-  ["M9", 479.784, 206.816],
-  ["M9", 479.784, 210.816],
-  ["M9", 479.784, 214.816],
-  ["M9", 479.784, 218.816],
-  ["M9", 479.784, 306.816],
-  ["M9", 479.784, 310.816],
-  ["M9", 479.784, 314.816],
-  ["M9", 479.784, 318.816],
+  ["M9", 20.768, 69.776],
+  ["M9", 20.768, 73.776],
+  ["M9", 20.768, 77.776],
+  ["M9", 20.768, 81.776],
+  ["M9", 20.768, 169.776],
+  ["M9", 20.768, 173.776],
+  ["M9", 20.768, 177.776],
+  ["M9", 20.768, 181.776],
+  ["M9", 20.768, 269.776],
+  ["M9", 20.768, 273.776],
+  ["M9", 20.768, 277.776],
+  ["M9", 20.768, 281.776],
+  ["M9", 70.768, 19.776],
+  ["M9", 70.768, 23.776],
+  ["M9", 70.768, 27.776],
+  ["M9", 70.768, 31.776],
+  ["M9", 70.768, 119.776],
+  ["M9", 70.768, 123.776],
+  ["M9", 70.768, 127.776],
+  ["M9", 70.768, 131.776],
+  ["M9", 70.768, 219.776],
+  ["M9", 70.768, 223.776],
+  ["M9", 70.768, 227.776],
+  ["M9", 70.768, 231.776],
+  ["M9", 70.768, 319.776],
+  ["M9", 70.768, 323.776],
+  ["M9", 70.768, 327.776],
+  ["M9", 70.768, 331.776],
+  ["M9", 120.768, 69.776],
+  ["M9", 120.768, 73.776],
+  ["M9", 120.768, 77.776],
+  ["M9", 120.768, 81.776],
+  ["M9", 120.768, 169.776],
+  ["M9", 120.768, 173.776],
+  ["M9", 120.768, 177.776],
+  ["M9", 120.768, 181.776],
+  ["M9", 120.768, 269.776],
+  ["M9", 120.768, 273.776],
+  ["M9", 120.768, 277.776],
+  ["M9", 120.768, 281.776],
+  ["M9", 170.768, 19.776],
+  ["M9", 170.768, 23.776],
+  ["M9", 170.768, 27.776],
+  ["M9", 170.768, 31.776],
+  ["M9", 170.768, 119.776],
+  ["M9", 170.768, 123.776],
+  ["M9", 170.768, 127.776],
+  ["M9", 170.768, 131.776],
+  ["M9", 170.768, 219.776],
+  ["M9", 170.768, 223.776],
+  ["M9", 170.768, 227.776],
+  ["M9", 170.768, 231.776],
+  ["M9", 170.768, 319.776],
+  ["M9", 170.768, 323.776],
+  ["M9", 170.768, 327.776],
+  ["M9", 170.768, 331.776],
+  ["M9", 220.768, 69.776],
+  ["M9", 220.768, 73.776],
+  ["M9", 220.768, 77.776],
+  ["M9", 220.768, 81.776],
+  ["M9", 220.768, 169.776],
+  ["M9", 220.768, 173.776],
+  ["M9", 220.768, 177.776],
+  ["M9", 220.768, 181.776],
+  ["M9", 220.768, 269.776],
+  ["M9", 220.768, 273.776],
+  ["M9", 220.768, 277.776],
+  ["M9", 220.768, 281.776],
+  ["M9", 270.768, 19.776],
+  ["M9", 270.768, 23.776],
+  ["M9", 270.768, 27.776],
+  ["M9", 270.768, 31.776],
+  ["M9", 270.768, 119.776],
+  ["M9", 270.768, 123.776],
+  ["M9", 270.768, 127.776],
+  ["M9", 270.768, 131.776],
+  ["M9", 270.768, 219.776],
+  ["M9", 270.768, 223.776],
+  ["M9", 270.768, 227.776],
+  ["M9", 270.768, 231.776],
+  ["M9", 270.768, 319.776],
+  ["M9", 270.768, 323.776],
+  ["M9", 270.768, 327.776],
+  ["M9", 270.768, 331.776],
+  ["M9", 320.768, 69.776],
+  ["M9", 320.768, 73.776],
+  ["M9", 320.768, 77.776],
+  ["M9", 320.768, 81.776],
+  ["M9", 320.768, 169.776],
+  ["M9", 320.768, 173.776],
+  ["M9", 320.768, 177.776],
+  ["M9", 320.768, 181.776],
+  ["M9", 320.768, 269.776],
+  ["M9", 320.768, 273.776],
+  ["M9", 320.768, 277.776],
+  ["M9", 320.768, 281.776],
+  ["M9", 370.768, 19.776],
+  ["M9", 370.768, 23.776],
+  ["M9", 370.768, 27.776],
+  ["M9", 370.768, 31.776],
+  ["M9", 370.768, 119.776],
+  ["M9", 370.768, 123.776],
+  ["M9", 370.768, 127.776],
+  ["M9", 370.768, 131.776],
+  ["M9", 370.768, 219.776],
+  ["M9", 370.768, 223.776],
+  ["M9", 370.768, 227.776],
+  ["M9", 370.768, 231.776],
+  ["M9", 370.768, 319.776],
+  ["M9", 370.768, 323.776],
+  ["M9", 370.768, 327.776],
+  ["M9", 370.768, 331.776],
+  ["M9", 420.768, 69.776],
+  ["M9", 420.768, 73.776],
+  ["M9", 420.768, 77.776],
+  ["M9", 420.768, 81.776],
+  ["M9", 420.768, 169.776],
+  ["M9", 420.768, 173.776],
+  ["M9", 420.768, 177.776],
+  ["M9", 420.768, 181.776],
+  ["M9", 420.768, 269.776],
+  ["M9", 420.768, 273.776],
+  ["M9", 420.768, 277.776],
+  ["M9", 420.768, 281.776],
+  ["M9", 470.768, 19.776],
+  ["M9", 470.768, 23.776],
+  ["M9", 470.768, 27.776],
+  ["M9", 470.768, 31.776],
+  ["M9", 470.768, 119.776],
+  ["M9", 470.768, 123.776],
+  ["M9", 470.768, 127.776],
+  ["M9", 470.768, 131.776],
+  ["M9", 470.768, 219.776],
+  ["M9", 470.768, 223.776],
+  ["M9", 470.768, 227.776],
+  ["M9", 470.768, 231.776],
+  ["M9", 470.768, 319.776],
+  ["M9", 470.768, 323.776],
+  ["M9", 470.768, 327.776],
+  ["M9", 470.768, 331.776],
+  ["M9", 520.768, 69.776],
+  ["M9", 520.768, 73.776],
+  ["M9", 520.768, 77.776],
+  ["M9", 520.768, 81.776],
+  ["M9", 520.768, 169.776],
+  ["M9", 520.768, 173.776],
+  ["M9", 520.768, 177.776],
+  ["M9", 520.768, 181.776],
+  ["M9", 520.768, 269.776],
+  ["M9", 520.768, 273.776],
+  ["M9", 520.768, 277.776],
+  ["M9", 520.768, 281.776],
 ]

@@ -1,0 +1,113 @@
+Aare-ACLR integration notes
+===========================
+
+These notes give what chip integration needs beyond the ports and registers
+of the interface document (Aare-ACLR interface): the outline and pins, the
+clocks and resets as seen from outside, the power grid and the hand-off
+views. Figures that come from a layout name the run that made them in the
+run records.
+
+Floorplan
+---------
+
+The partition core is sized from its synthesized standard-cell area and its
+macros at the plan's starting utilization of 63%, counted as the synthesized
+cells and the macros over the core::
+
+    core area = (cell area + macro area) / 0.63
+              = (12,748 + 9,691) / 0.63 = 35,617 um2
+
+The core keeps the aspect that the macro layout needs (a history macro of
+84 um and a statistics column beside the transform's register files) and is
+215.136 x 166.32 um, 3,984 sites by 616 rows, so the start is at 62.7%. A
+1.08 um margin surrounds it. Sizes are multiples of 0.048 um so that
+mirrored copies keep their pins on the top's tracks.
+
+The die holds two partition rows and two columns, the spine between the
+columns and the channels::
+
+    width  = 12 (west channel) + 2 x 217.296 (partitions) + 100.032 (spine)
+             + 1.512 (margins) = 548.136 um
+    height = 2 x 168.48 (partitions) + 12 (channel between rows)
+             + 2.592 (margins) = 351.552 um
+
+The ratio is 1.56. The spine width is set by its three macro columns
+(16.72 um each) and the two logic strips that their pins face.
+
+========  ==========  ===========  ================
+instance  placement   orientation  interface corner
+========  ==========  ===========  ================
+u_path0   south-west  R0           north-east
+u_path1   north-west  MX           south-east
+u_path2   north-east  R180         south-west
+u_path3   south-east  MY           north-west
+========  ==========  ===========  ================
+
+Pins
+----
+
+The DDC pins stand at the south end of the spine in path order, ddc_valid
+first and then ddc0 to ddc3 from west to east, starting 4 um inside the
+spine. Every other pin is on the west edge, from south to north: the scan
+chains of paths 0 and 3, the test pins and the top's chains, the register
+port, clocks and resets (clk at the mouth of the channel between the rows,
+so the clock trunk runs straight to the die centre), the interrupts, and the
+chains of paths 1 and 2.
+
+Port budgets between the levels
+-------------------------------
+
+Every path between the top and a partition runs from a flip-flop through
+wire to a flip-flop within one 678 ps cycle, of which the setup uncertainty
+takes 20 ps. The remaining 658 ps are shared out as follows.
+
+=========  ======  ==============================================================
+level      budget  what it covers
+=========  ======  ==============================================================
+top        420 ps  clock-to-output or setup of its register (about 80 ps at SS),
+                   220 ps of repeated wire through the channel to the interface
+                   corner, and the 120 ps of skew allowed across partition ports
+partition  238 ps  port buffer, wire to the pin register, and its setup or
+                   clock-to-output (about 150 ps at SS)
+=========  ======  ==============================================================
+
+The partition's constraints therefore place its inputs 420 ps and its
+outputs 420 ps from the mean clock arrival. Hold counts from the mean clock
+arrival with no credit for the top's wire.
+
+Clocks and resets
+-----------------
+
+clk enters on the west edge and runs as a trunk along the channel between
+the rows to the die centre, where four equal branches reach the partitions'
+clock pins at their interface corners. ctrl_clk has a small tree beside the
+register port. The two clocks are asynchronous; every crossing passes the
+register port's handshake and is bounded by one core period.
+
+Each reset must be held low for at least 5 ctrl_clk periods (40.7 ns). The
+register port's own test found 3 periods enough in zero-delay simulation
+over 254 phases of the two clocks, and 2.75 periods too short (a transfer
+was replayed). One period more lets a synchronizer resolve, and one more is
+margin.
+
+Power grid
+----------
+
+VDD and VSS bumps stand on a 50 um checkerboard. M9 straps run north-south
+under the bump columns and M8 straps east-west under the bump rows; M7
+straps connect them to the partitions' M6 supply pins and to the top's own
+M1, M2 and M5 to M6 grid. The static drop budget is 2.4% at full load: 1.8%
+from the bumps to the partition pins and 0.6% inside the partition.
+
+Hand-off views
+--------------
+
+``make handoff`` writes, from the last routed databases:
+
+================  =========================================================
+level             views
+================  =========================================================
+aclr_path         GDS, LEF, Liberty at SS and FF (each written in a run of
+                  its own), netlist, SPEF, SDC
+aare_aclr         GDS, netlist, SPEF, SDC, and the grid description
+================  =========================================================
