@@ -116,5 +116,8 @@ foreach iterm [$split_net getITerms] {
   }
 }
 
+# the new buffers join the supply nets by the grid's rules
+global_connect
+
 utl::info FLW 982 [format "Clock branches: centre buffer beside %s, four branches of %.1f um." \
   [$split getName] [ord::dbu_to_microns $reach]]
