@@ -102,12 +102,19 @@ from the bumps to the partition pins and 0.6% inside the partition.
 Hand-off views
 --------------
 
-``make handoff`` writes, from the last routed databases:
+The layout's final stage writes each level's GDS, netlist, DEF, SPEF and
+SDC, and the partition's abstract step writes its LEF and its Liberty at
+the slow, typical and fast corners, each corner in a session of its own from
+constraints without port drivers. ``make signoff`` builds both levels from
+a clean checkout to these views and runs the whole sign-off on them.
 
 ================  =========================================================
 level             views
 ================  =========================================================
-aclr_path         GDS, LEF, Liberty at SS and FF (each written in a run of
-                  its own), netlist, SPEF, SDC
+aclr_path         GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC
 aare_aclr         GDS, netlist, SPEF, SDC, and the grid description
+                  (constraints, floorplan and grid scripts under flow/)
 ================  =========================================================
+
+A target that collects these views into one hand-off folder is not written
+yet.
