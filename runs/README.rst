@@ -75,3 +75,25 @@ reached or the figure was not taken.
      - 0
      - 33,534 synthesized
      - 
+   * - `outline and closure <04-outline-and-closure.rst>`_
+     - d4ab3e6
+     - aclr_path
+     - detailed route
+     - +10.0
+     - 0
+     - -10.1 (FF)
+     - 99 (global route)
+     - 0
+     - 82,064 synthesized
+     - 12,748 synthesized
+   * - `outline and closure <04-outline-and-closure.rst>`_
+     - d4ab3e6
+     - aare_aclr
+     - detailed route
+     - +6.0
+     - 0
+     - +9.7 (FF)
+     - 41 (global route)
+     - 0
+     - 33,331 synthesized
+     - 5,179 synthesized
