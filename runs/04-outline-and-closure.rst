@@ -64,3 +64,12 @@ These survived and need better tests:
 * ``rtl/path_chacc.sv:290``, the clear of the channel sums' high part
 * ``rtl/aclr_path.sv:163``, the transform gate's enable in reset
 * ``rtl/path_bist.sv:60``, the second pass flag of the memory test
+
+The partition's mutant check passed too (14 min 30 s on 6 threads), with
+these survivors:
+
+* ``rtl/path_chacc.sv:124``, the stop comparison of channel membership
+* ``rtl/path_pfb.sv:95``, a Booth digit case of the coefficients
+* ``rtl/path_binstat.sv:193``, the last-frame flag stuck at 1
+* ``rtl/path_bist.sv:86``, an address bit of the downward March elements
+* ``rtl/path_binstat.sv:245``, a bit of the result stream's position
