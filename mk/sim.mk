@@ -20,11 +20,11 @@ TB_RUNS ?= test=workload test=idle test=channels test=alarm \
 	test=reset_both,seed=8,verilator+rand+reset+2,verilator+seed+8 \
 	test=gaps test=abort test=readout test=bist
 TB_PERIOD_NS ?= 0.678
-POPPY_RUN ?= test=reset_both,seed=3
+FOUR_STATE_RUN ?= test=reset_both,seed=3
 
 TB_BINARY := $(TB_BUILD)/obj/tb
 
-.PHONY: bench bench-build bench-poppy bench-bad
+.PHONY: bench bench-build bench-four-state bench-bad
 
 $(TB_BINARY): $(TB_RTL) $(TB_SOURCES) $(TB_INCLUDES)
 	@mkdir -p $(TB_BUILD)
@@ -71,12 +71,12 @@ bench-bad: $(TB_BINARY)
 	fi
 
 # one run in the four-state simulator, whose command line SIM_RUN comes from the tools include
-bench-poppy:
-	@mkdir -p $(TB_BUILD)/poppy
-	cd $(TB_BUILD)/poppy && $(SIM_RUN) --timescale 1ns/1ps -I$(CURDIR)/tb --top-module tb_aare_aclr \
+bench-four-state:
+	@mkdir -p $(TB_BUILD)/four_state
+	cd $(TB_BUILD)/four_state && $(SIM_RUN) --timescale 1ns/1ps -I$(CURDIR)/tb --top-module tb_aare_aclr \
 		$(addprefix $(CURDIR)/,$(TB_RTL) $(TB_SOURCES)) +cases=$(CURDIR)/tests/cases \
-		$$(echo "+$(POPPY_RUN)" | sed 's/,/ +/g') +period_ns=$(TB_PERIOD_NS) > run.log 2>&1; \
+		$$(echo "+$(FOUR_STATE_RUN)" | sed 's/,/ +/g') +period_ns=$(TB_PERIOD_NS) > run.log 2>&1; \
 	status=$$?; cd $(CURDIR); \
-	grep -E "error|ERROR|BENCH" $(TB_BUILD)/poppy/run.log | sort | uniq -c | sort -rn | head -n 20; \
+	grep -E "error|ERROR|BENCH" $(TB_BUILD)/four_state/run.log | sort | uniq -c | sort -rn | head -n 20; \
 	echo "exit $$status"; \
-	[ $$status = 0 ] && [ "$$(grep -v -E '^(- |FIGURE )' $(TB_BUILD)/poppy/run.log | tail -n 1)" = "BENCH PASS" ]
+	[ $$status = 0 ] && [ "$$(grep -v -E '^(- |FIGURE )' $(TB_BUILD)/four_state/run.log | tail -n 1)" = "BENCH PASS" ]
