@@ -3,7 +3,7 @@ First layout of both levels
 
 The partition (86,889 cells) and the top (33,534 cells and four partition
 abstracts) were placed, given their clock trees and routed with the
-project's floorplans (commit 3caabd4).
+project's floorplans (commit b659b2b).
 
 Partition
 ---------
@@ -24,8 +24,8 @@ After repair at global route the worst path was a port path
 -47.7 ps), TNS -3.7 ns, and hold was met. The worst logic paths before
 repair lay in the transform's rotators, where one twiddle register bit drove
 29 loads, and in the power unit. The transform's rotators were rebuilt with
-Booth-coded twiddles and a register per multiplier (commits aeb442e,
-2392292, 63568e3), and the pin registers are being placed at their pins.
+Booth-coded twiddles and a register per multiplier (commits 849c10f,
+da1399e, 9af99aa), and the pin registers are being placed at their pins.
 
 Top
 ---

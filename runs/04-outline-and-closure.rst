@@ -1,7 +1,7 @@
 Plan's utilization, pin registers and the clock trunk
 =====================================================
 
-This run is CI's flow on a clean checkout of commit d4ab3e6: synthesis,
+This run is CI's flow on a clean checkout of commit b20c61b: synthesis,
 layout of both levels through detailed routing, and the flow's own timing
 with its extraction at both corners in every mode.
 
@@ -37,7 +37,7 @@ mbist equals func at both levels. Both levels routed with no router
 violation and no unrouted net, and the routed netlists were proved
 equivalent to the RTL with scan shift held off. The top's five clock trunk
 buffers had their supply pins on no net (10 pins), because they were made
-after the grid's connections; commit 01b69f9 connects them, and the layout
+after the grid's connections; commit ab29e0a connects them, and the layout
 check of the top then found 0 pins off their nets.
 
 The partition's hold misses at FF are on pin registers of coef_data,
@@ -53,7 +53,7 @@ Sign-off's own timing with its extraction, power, IR drop, DRC and LVS.
 Mutants
 -------
 
-The top's mutant check passed (commit a39bfce, 12 min 50 s on 8 threads).
+The top's mutant check passed (commit 3b2a3a9, 12 min 50 s on 8 threads).
 These survived and need better tests:
 
 * ``rtl/path_power.sv:66``, a Booth digit constant, reachable only with

@@ -32,7 +32,7 @@ reached or the figure was not taken.
      - 141,242
      - 
    * - `accumulators reworked <02-channel-accumulators.rst>`_
-     - f109efd
+     - 78eb3b3
      - aclr_path
      - synthesis
      - -36 (estimate)
@@ -54,7 +54,7 @@ reached or the figure was not taken.
      - 33,534
      - 5,197
    * - `first layout <03-first-layout.rst>`_
-     - 3caabd4
+     - b659b2b
      - aclr_path
      - detailed route
      - -44 (global route)
@@ -65,7 +65,7 @@ reached or the figure was not taken.
      - 86,889 synthesized
      - 
    * - `first layout <03-first-layout.rst>`_
-     - 3caabd4
+     - b659b2b
      - aare_aclr
      - detailed route
      - -316 (placement)
@@ -76,7 +76,7 @@ reached or the figure was not taken.
      - 33,534 synthesized
      - 
    * - `outline and closure <04-outline-and-closure.rst>`_
-     - d4ab3e6
+     - b20c61b
      - aclr_path
      - detailed route
      - +10.0
@@ -87,7 +87,7 @@ reached or the figure was not taken.
      - 82,064 synthesized
      - 12,748 synthesized
    * - `outline and closure <04-outline-and-closure.rst>`_
-     - d4ab3e6
+     - b20c61b
      - aare_aclr
      - detailed route
      - +6.0
