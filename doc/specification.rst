@@ -307,7 +307,7 @@ Flip-flops are mapped to DFFHQN cells, swapped for SDFH scan flops after the
 floorplan and stitched by location after global placement into chains of at
 most 500 flip-flops, each in one clock domain. A chain never ends on the first
 stage of a synchronizer. Clock gates pass the clock in shift mode through
-their test enable. A partition has 40 chains of at most 442 flip-flops and the top 24 (about
+their test enable. A partition has 40 chains of at most 500 flip-flops (462 in the layout) and the top 24 (about
 9,900 flip-flops, one of the chains on ctrl_clk), so the top has 184 scan
 inputs and outputs.
 
