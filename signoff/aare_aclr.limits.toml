@@ -61,3 +61,7 @@ macro_mw.fakeram_256x64 = 2.0
 [[goal]]
 figure = "bench_frame_cycles"
 max = 512
+
+[[goal]]
+figure = "die_area_um2"          # outline at RTL freeze: 548.136 x 351.552 um, from 63% starting utilization in the partitions
+max = 192698.4

@@ -12,11 +12,6 @@ workload = "test=workload"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
 
-# outline at the RTL freeze: the die, 548.136 x 351.552 um (Specification, section Floorplan)
-[[goal]]
-figure = "die_area_um2"
-max = 192698.4
-
 [[mode]]
 name = "func"
 sdc = ["constraints/aare_aclr/func.sdc"]

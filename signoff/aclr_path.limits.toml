@@ -28,3 +28,7 @@ macro_mw.fakeram_256x128 = 3.0
 macro_mw.fakeram_256x64 = 2.0
 macro_mw.fakeregfile_128x64 = 1.5
 macro_mw.fakeregfile_64x64 = 1.5
+
+[[goal]]
+figure = "die_area_um2"          # partition outline at RTL freeze: 217.296 x 168.48 um, 63% starting utilization
+max = 36610.1

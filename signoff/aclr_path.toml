@@ -12,11 +12,6 @@ workload = "test=workload"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
 
-# outline at the RTL freeze: the partition outline, 217.296 x 168.48 um (Specification, section Floorplan)
-[[goal]]
-figure = "die_area_um2"
-max = 36610.1
-
 [[mode]]
 name = "func"
 sdc = ["constraints/aclr_path/func.sdc"]
