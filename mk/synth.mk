@@ -238,8 +238,65 @@ ci-scan-sim: $(foreach level,$(CI_LEVELS),$(CI_DIR)/$(level)/route.v)
 	@$(MAKE) --no-print-directory scan-sim $(ci_scan_vars)
 	@$(MAKE) --no-print-directory scan-sim-bad $(ci_scan_vars)
 
-# model tests, lint, design and testbench sign-off, synthesis and its proof, then the layout
-# of both levels with its checks
-ci: test lint bench-signoff synth equiv ci-layout $(addprefix ci-early-,$(CI_LEVELS)) ci-check-layout \
+# parts of a run
+# A part's output goes to its log and, each line led by the part's name, to the run's log. Its
+# start, end and exit status go to NAME.part in the folder, and the shell keeps the status in
+# $status for the recipe to act on. $(1) name, $(2) command, $(3) folder.
+run_part = mkdir -p $(3); start=$$(date +%s); echo "$(1): start $$(date -u -d @$$start +%T)"; \
+	{ $(2); } 2>&1 | tee $(3)/$(1).log | sed -u 's/^/$(1)| /'; status=$${PIPESTATUS[0]}; end=$$(date +%s); \
+	echo "$(1) $$start $$end $$status" > $(3)/$(1).part; \
+	echo "$(1): exit $$status at $$(date -u -d @$$end +%T) after $$(( (end - start) / 60 )) min $$(( (end - start) % 60 )) s ($(3)/$(1).log)"
+
+# table of the parts $(2) in folder $(1), also written to its summary.txt; a part that left no
+# record did not run and fails; $(3) names the run
+part_summary = failed=""; first=""; last=""; \
+	{ printf "%-18s %-9s %-9s %-9s %s\n" part start end duration result; \
+	  for part in $(2); do \
+	    if read name start end status 2>/dev/null < $(1)/$$part.part; then \
+	      seconds=$$((end - start)); result=pass; \
+	      [ "$$status" = 0 ] || { result="fail, exit $$status"; failed="$$failed $$part"; }; \
+	      [ -n "$$first" ] && [ $$first -le $$start ] || first=$$start; \
+	      [ -n "$$last" ] && [ $$last -ge $$end ] || last=$$end; \
+	      printf "%-18s %-9s %-9s %d:%02d:%02d   %s\n" $$part $$(date -u -d @$$start +%T) $$(date -u -d @$$end +%T) \
+	        $$((seconds / 3600)) $$((seconds % 3600 / 60)) $$((seconds % 60)) "$$result"; \
+	    else \
+	      printf "%-18s %-9s %-9s %-9s %s\n" $$part - - - "fail, not run"; failed="$$failed $$part"; \
+	    fi; \
+	  done; \
+	  if [ -n "$$first" ]; then seconds=$$((last - first)); \
+	    printf "%-18s %-9s %-9s %d:%02d:%02d\n" all $$(date -u -d @$$first +%T) $$(date -u -d @$$last +%T) \
+	      $$((seconds / 3600)) $$((seconds % 3600 / 60)) $$((seconds % 60)); fi; \
+	} > $(1)/summary.txt; \
+	cat $(1)/summary.txt; \
+	[ -z "$$failed" ] || { echo "$(3) parts that fail:$$failed"; exit 1; }
+
+# Three parts run side by side at thread counts that sum to 14: the design, testbench,
+# coverage and mutant checks of each level, which take the longest, and the flow from the model
+# tests and lint through synthesis, its proof and the layout of both levels with its checks.
+# Each part's make runs serially, so its threads stay as pinned.
+CI_PART_DIR := $(CI_DIR)/parts
+CI_BENCH_THREADS ?= 6
+CI_FLOW_THREADS ?= 2
+CI_PARTS := bench-aclr_path bench-aare_aclr flow
+CI_FLOW_TARGETS := test lint synth equiv ci-layout $(addprefix ci-early-,$(CI_LEVELS)) ci-check-layout \
 	$(addprefix ci-equiv-routed-,$(CI_LEVELS)) $(addprefix ci-flow-check-,$(CI_LEVELS)) ci-flow-check-bad \
 	ci-hier-checks ci-scan-sim
+
+.PHONY: $(addprefix ci-part-,$(CI_PARTS))
+ci-part-bench-aclr_path:
+	@$(call run_part,bench-aclr_path,$(MAKE) --no-print-directory -j1 bench-signoff-path \
+		TOOL_THREADS=$(CI_BENCH_THREADS),$(CI_PART_DIR)); exit $$status
+
+ci-part-bench-aare_aclr:
+	@$(call run_part,bench-aare_aclr,$(MAKE) --no-print-directory -j1 bench-signoff-top \
+		TOOL_THREADS=$(CI_BENCH_THREADS),$(CI_PART_DIR)); exit $$status
+
+ci-part-flow:
+	@$(call run_part,flow,$(MAKE) --no-print-directory -j1 -k $(CI_FLOW_TARGETS) \
+		TOOL_THREADS=$(CI_FLOW_THREADS),$(CI_PART_DIR)); exit $$status
+
+# every part runs to its end, and the table at the end names any part that failed
+ci:
+	@rm -rf $(CI_PART_DIR) && mkdir -p $(CI_PART_DIR)
+	@$(MAKE) --no-print-directory -k -j $(words $(CI_PARTS)) $(addprefix ci-part-,$(CI_PARTS)); \
+	$(call part_summary,$(CI_PART_DIR),$(CI_PARTS),CI)
