@@ -21,13 +21,24 @@ IR_PATH_SHARE ?= 0.6
 IR_LOAD_SCALE ?= 1.25
 IR_MACRO_POWER ?= fakeram_256x128 3e-3 fakeram_256x64 2e-3 fakeregfile_128x64 1.5e-3 fakeregfile_64x64 1.5e-3
 
-# M8 and M9 take sign-off's resistance, 0.01 kohm/um at their 40 nm minimum width (0.4 ohm a square)
-IR_LAYER_RC ?= M8 0.01 M9 0.01
+# Sheet resistance of each routing layer (ohm a square) and resistance of each cut (ohm), set
+# whatever the layout's database holds. M1 to M7 and V1 to V8 are the platform's RC values
+# (setRC.tcl, kohm/um at each layer's minimum width, kohm a cut). That file stops at M7 and
+# V8, so M8, M9 and Pad take M7's value and V9 takes V8's, as sign-off does.
+IR_SHEET_RESISTANCE ?= M1 1.267515 M2 0.8321598 M3 0.6538518 M4 0.4873992 M5 0.463212 \
+  M6 0.3795808 M7 0.4009952 M8 0.4009952 M9 0.4009952 Pad 0.4009952 \
+  V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3
 # each feed point covers the width of the M9 strap under its pad
 IR_BUMP_SIZE ?= 2.0
 IR_BUMP_LAYER ?= M9
-# layer of the partitions' supply pins, where the top's vias land
-IR_PROBE_LAYER ?= M6
+
+# Loads: spec takes each macro at the specification's draw, signoff at its Liberty power at the
+# same activity plus that draw, as sign-off counts it. Each partition instance enters the top
+# with its own run's power at the same load.
+IR_LOADS ?= spec signoff
+# tie of each block's pin shapes into one node: widest spread left, and the most rounds
+IR_TIE_TOLERANCE ?= 0.005
+IR_TIE_ROUNDS ?= 40
 
 # Activity: the workload's SAIF, or with IR_SAIF= a vectorless full load, with random data on
 # every data input and memory output, the listed inputs held and every clock gate open. In the
@@ -45,17 +56,17 @@ IR_GATE_ENABLE ?= ENA
 
 ir_env = IR_LIBS='$(1)' IR_ODB=$(2) IR_SDC=$(3) IR_SPEF=$(4) IR_OUT=$(5) \
   IR_SAIF='$(6)' IR_SAIF_SCOPE="$(7)" IR_BLOCK_POWER='$(8)' IR_VSRC_DIR='$(9)' \
-  IR_SUPPLY=$(IR_SUPPLY) IR_LAYER_RC='$(IR_LAYER_RC)' IR_MACRO_POWER='$(IR_MACRO_POWER)' \
+  IR_SUPPLY=$(IR_SUPPLY) IR_SHEET_RESISTANCE='$(IR_SHEET_RESISTANCE)' IR_MACRO_POWER='$(IR_MACRO_POWER)' \
   IR_INPUT_ACTIVITY=$(IR_INPUT_ACTIVITY) IR_STATIC_INPUTS='$(IR_STATIC_INPUTS)' \
-  IR_CLOCK_GATES='$(IR_CLOCK_GATES)' IR_GATE_ENABLE=$(IR_GATE_ENABLE) IR_PROBE_LAYER=$(IR_PROBE_LAYER) \
-  IR_BUMP_LAYER=$(IR_BUMP_LAYER)
+  IR_CLOCK_GATES='$(IR_CLOCK_GATES)' IR_GATE_ENABLE=$(IR_GATE_ENABLE) IR_BUMP_LAYER=$(IR_BUMP_LAYER) \
+  IR_LOADS='$(IR_LOADS)' IR_TIE_TOLERANCE=$(IR_TIE_TOLERANCE) IR_TIE_ROUNDS=$(IR_TIE_ROUNDS)
 
 IR_COMMIT = $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- scripts/ir_drop.tcl scripts/ir_report.py mk/ir.mk || echo ', with local changes')
 IR_PYTHON = OPENBLAS_NUM_THREADS=$(TOOL_THREADS) OMP_NUM_THREADS=$(TOOL_THREADS) python3
 
-ir_summary = $(IR_PYTHON) scripts/ir_report.py summary --top $(IR_DIR)/aare_aclr/result.json \
-  $(foreach instance,$(IR_INSTANCES),--path $(instance)=$(IR_DIR)/aclr_path/$(instance)/result.json) \
-  --supply $(IR_SUPPLY) --load-scale $(IR_LOAD_SCALE) --scale 1.25
+ir_summary = $(IR_PYTHON) scripts/ir_report.py summary --top $(IR_DIR)/aare_aclr \
+  $(foreach instance,$(IR_INSTANCES),--path $(instance)=$(IR_DIR)/aclr_path/$(instance)) \
+  --loads $(IR_LOADS) --supply $(IR_SUPPLY) --load-scale $(IR_LOAD_SCALE) --scale 1.25
 
 ir_check_inputs = for file in $(1); do test -f $$file || { echo "ir-drop: missing input $$file"; exit 1; }; done
 
@@ -72,8 +83,8 @@ ir-drop-path:
 	  out=$(IR_DIR)/aclr_path/$$instance; rm -rf $$out; mkdir -p $$out; echo "grid analysis of aclr_path for $$instance"; \
 	  $(call ir_env,$(PATH_LIBS),$(IR_PATH_ODB),$(IR_PATH_SDC),$(IR_PATH_SPEF),$$out,$(IR_PATH_SAIF),$(subst %,$$instance,$(IR_PATH_SAIF_SCOPE)),,) \
 	    $(PNR_SCRIPT) scripts/ir_drop.tcl > $$out/ir.log 2>&1 || { tail -n 20 $$out/ir.log; exit 1; }; \
-	  $(IR_PYTHON) scripts/ir_report.py level --run $$out --level aclr_path --supply $(IR_SUPPLY) \
-	    --budget $(IR_PATH_SHARE) --scale 2.5 --min-annotated $(IR_MIN_ANNOTATED) || exit 1; \
+	  $(IR_PYTHON) scripts/ir_report.py level --run $$out --level aclr_path --loads $(IR_LOADS) \
+	    --supply $(IR_SUPPLY) --budget $(IR_PATH_SHARE) --scale 2.5 --min-annotated $(IR_MIN_ANNOTATED) || exit 1; \
 	done
 
 # partitions as current sinks on their pins, fed from the bump points
@@ -82,27 +93,30 @@ ir-drop-top: ir-drop-path
 	rm -rf $(IR_DIR)/aare_aclr; mkdir -p $(IR_DIR)/aare_aclr
 	$(IR_PYTHON) scripts/ir_sources.py $(IR_BUMPS) $(IR_DIR)/aare_aclr --supply $(IR_SUPPLY) --size $(IR_BUMP_SIZE)
 	$(IR_PYTHON) scripts/ir_report.py block-power --out $(IR_DIR)/aare_aclr/partitions.txt \
-	  $(foreach instance,$(IR_INSTANCES),$(instance)=$(IR_DIR)/aclr_path/$(instance)/result.json)
+	  $(foreach instance,$(IR_INSTANCES),$(instance)=$(IR_DIR)/aclr_path/$(instance)) --loads $(IR_LOADS)
 	@$(call ir_env,$(TOP_LIBS) $(IR_PATH_LIB),$(IR_TOP_ODB),$(IR_TOP_SDC),$(IR_TOP_SPEF),$(IR_DIR)/aare_aclr,$(IR_TOP_SAIF),$(IR_TOP_SAIF_SCOPE),$(IR_DIR)/aare_aclr/partitions.txt,$(IR_DIR)/aare_aclr) \
 	  $(PNR_SCRIPT) scripts/ir_drop.tcl > $(IR_DIR)/aare_aclr/ir.log 2>&1 || { tail -n 20 $(IR_DIR)/aare_aclr/ir.log; exit 1; }
-	$(IR_PYTHON) scripts/ir_report.py level --run $(IR_DIR)/aare_aclr --level aare_aclr --supply $(IR_SUPPLY) \
-	  --budget $(IR_TOP_SHARE) --scale 1.25 --min-annotated $(IR_MIN_ANNOTATED)
+	$(IR_PYTHON) scripts/ir_report.py level --run $(IR_DIR)/aare_aclr --level aare_aclr --loads $(IR_LOADS) \
+	  --supply $(IR_SUPPLY) --budget $(IR_TOP_SHARE) --scale 1.25 --min-annotated $(IR_MIN_ANNOTATED)
 
-# A top result without its VSS voltage file and a limit below every drop must both fail the
-# check, and limits of 100% must let the same results pass.
+# A top result without its VSS voltage file at sign-off's load and a limit below every drop at
+# the specification's draws must both fail the check, and limits of 100% must let the same
+# results pass.
 ir-drop-bad:
 	rm -rf $(IR_DIR)/bad; mkdir -p $(IR_DIR)/bad; cp -r $(IR_DIR)/aare_aclr $(IR_DIR)/bad/aare_aclr
-	rm $(IR_DIR)/bad/aare_aclr/VSS.csv
-	! $(IR_PYTHON) scripts/ir_report.py level --run $(IR_DIR)/bad/aare_aclr --level aare_aclr \
+	rm $(IR_DIR)/bad/aare_aclr/signoff/VSS.csv
+	! $(IR_PYTHON) scripts/ir_report.py level --run $(IR_DIR)/bad/aare_aclr --level aare_aclr --loads $(IR_LOADS) \
 	  --supply $(IR_SUPPLY) --budget $(IR_TOP_SHARE)
-	! $(ir_summary) --limit 0.01 --top-share $(IR_TOP_SHARE) --path-share $(IR_PATH_SHARE) \
+	! $(ir_summary) --loads spec --limit 0.01 --top-share $(IR_TOP_SHARE) --path-share $(IR_PATH_SHARE) \
 	  --out $(IR_DIR)/bad/low_limit.txt > /dev/null
 	tail -n 4 $(IR_DIR)/bad/low_limit.txt
 	$(ir_summary) --limit 100 --top-share 100 --path-share 100 --out $(IR_DIR)/bad/high_limit.txt > /dev/null
 	tail -n 1 $(IR_DIR)/bad/high_limit.txt
 
-# maps of the latest run for the documents
+# maps of the latest run for the documents, one set for each load
 ir-drop-images:
 	@test -f $(IR_DIR)/summary.txt || { echo "no IR drop run in $(IR_DIR)"; exit 1; }
 	mkdir -p doc/images/ir
-	cp $(IR_DIR)/maps/*.png doc/images/ir/
+	for load in $(IR_LOADS); do \
+	  for map in $(IR_DIR)/maps/$$load/*.png; do cp $$map doc/images/ir/$${load}_$$(basename $$map); done; \
+	done

@@ -10,15 +10,28 @@ read_spef $::env(IR_SPEF)
 
 set db [ord::get_db]
 set block [ord::get_db_block]
-set dbu [[$db getTech] getDbUnitsPerMicron]
+set tech [$db getTech]
+set dbu [$tech getDbUnitsPerMicron]
 
-# The platform gives M8 and M9 no resistance (PSM-0021), so they are set here for every level.
-foreach {layer resistance} $::env(IR_LAYER_RC) {
-  set_layer_rc -layer $layer -resistance $resistance
+# resistance per square of each routing layer, per cut of each via layer
+set settings [open $out/settings.txt w]
+foreach {layer ohms} $::env(IR_SHEET_RESISTANCE) {
+  set found [$tech findLayer $layer]
+  if {$found eq "NULL"} {
+    puts "Error: no layer $layer in the technology"
+    exit 1
+  }
+  $found setResistance $ohms
 }
+set values {}
+foreach layer [$tech getLayers] {
+  if {[$layer getType] in {ROUTING CUT} && [$layer getName] ne "V0"} {
+    lappend values "[$layer getName] [format %.4g [$layer getResistance]]"
+  }
+}
+puts $settings "resistance: [join $values {, }]"
 
 # activity
-set settings [open $out/settings.txt w]
 if {$::env(IR_SAIF) ne ""} {
   read_saif -scope $::env(IR_SAIF_SCOPE) $::env(IR_SAIF)
   with_output_to_variable annotation { report_activity_annotation }
@@ -65,19 +78,55 @@ if {$::env(IR_SAIF) ne ""} {
     $::env(IR_INPUT_ACTIVITY) transitions a cycle, held inputs $::env(IR_STATIC_INPUTS),\
     [llength $gates] clock gates held open"
 }
-puts $settings "layer resistance: $::env(IR_LAYER_RC)"
 puts $settings "supply: $::env(IR_SUPPLY) V"
 report_power > $out/power.rpt
 
-# macro and partition currents
-array set macro_power $::env(IR_MACRO_POWER)
-array set block_power {}
+# power of each block at each load
+array set draw $::env(IR_MACRO_POWER)
+set partition_power [dict create]
 if {$::env(IR_BLOCK_POWER) ne ""} {
   set handle [open $::env(IR_BLOCK_POWER)]
-  foreach {name watts} [read $handle] {
-    set block_power($name) $watts
+  foreach {load name watts} [read $handle] {
+    dict set partition_power $load $name $watts
   }
   close $handle
+}
+
+set loads $::env(IR_LOADS)
+set blocks {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  set liberty [lindex [sta::instance_power [sta::find_instance $name] [sta::cmd_scene]] 3]
+  foreach load $loads {
+    if {[dict exists $partition_power $load $name]} {
+      set watts [dict get $partition_power $load $name]
+    } elseif {![info exists draw([$master getName])]} {
+      puts "Error: no power is given for $name ([$master getName])"
+      exit 1
+    } elseif {$load eq "spec"} {
+      set watts $draw([$master getName])
+    } elseif {$load eq "signoff"} {
+      set watts [expr {$liberty + $draw([$master getName])}]
+    } else {
+      puts "Error: unknown load $load"
+      exit 1
+    }
+    set power($load,$name) $watts
+    puts $settings "power: $load $name [$master getName] [format %.6g $watts] W"
+  }
+  lappend blocks $inst
+}
+dict for {load names} $partition_power {
+  dict for {name watts} $names {
+    if {[$block findInst $name] eq "NULL"} {
+      puts "Error: partition power is given for $name, which the layout lacks"
+      exit 1
+    }
+  }
 }
 
 proc outline {name master orient box} {
@@ -92,82 +141,88 @@ proc outline {name master orient box} {
 set boxes [open $out/instances.csv w]
 puts $boxes "name,master,orient,xmin,ymin,xmax,ymax"
 puts $boxes [outline die "" R0 [$block getDieArea]]
-set partitions {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set name [$inst getName]
-  if {[info exists block_power($name)]} {
-    set watts $block_power($name)
-    lappend partitions $inst
-  } elseif {[info exists macro_power($master)]} {
-    set watts $macro_power($master)
-  } else {
-    puts "Error: no power is given for $name ($master)"
-    exit 1
-  }
-  set_pdnsim_inst_power -inst $name -power $watts
-  puts $settings "power: $name $master $watts W"
-  puts $boxes [outline $name $master [$inst getOrient] [$inst getBBox]]
+foreach inst $blocks {
+  puts $boxes [outline [$inst getName] [[$inst getMaster] getName] [$inst getOrient] [$inst getBBox]]
 }
 close $boxes
-foreach name [array names block_power] {
-  if {[$block findInst $name] eq "NULL"} {
-    puts "Error: partition power is given for $name, which the layout lacks"
-    exit 1
+
+# Each block's current leaves by one node, tied to the centre of every shape of its supply
+# pin, as in sign-off. The tool spreads a block's current evenly over all of its pin metal
+# instead, so the block draws nothing itself and a sink sits at each shape's centre.
+proc placed {inst box} {
+  set master [$inst getMaster]
+  lassign [$inst getLocation] x y
+  set x0 [$box xMin]
+  set x1 [$box xMax]
+  set y0 [$box yMin]
+  set y1 [$box yMax]
+  switch [$inst getOrient] {
+    R0 {}
+    MY {lassign [list [expr {[$master getWidth] - $x1}] [expr {[$master getWidth] - $x0}]] x0 x1}
+    MX {lassign [list [expr {[$master getHeight] - $y1}] [expr {[$master getHeight] - $y0}]] y0 y1}
+    R180 {
+      lassign [list [expr {[$master getWidth] - $x1}] [expr {[$master getWidth] - $x0}]] x0 x1
+      lassign [list [expr {[$master getHeight] - $y1}] [expr {[$master getHeight] - $y0}]] y0 y1
+    }
+    default {
+      puts "Error: orientation [$inst getOrient] of [$inst getName] is not handled"
+      exit 1
+    }
+  }
+  return [list [expr {$x + ($x0 + $x1) / 2}] [expr {$y + ($y0 + $y1) / 2}]]
+}
+
+set shapes {}
+foreach inst $blocks {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getName] ni {VDD VSS}} {
+      continue
+    }
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getType] ne "ROUTING"} {
+          continue
+        }
+        lappend shapes [list $inst [$net getName] [[$box getTechLayer] getName] {*}[placed $inst $box]]
+      }
+    }
   }
 }
 
-# The tool reports a block's supply pin at one node near its centre. To find the worst node
-# on a partition's pins, a probe without current is placed on every via that lands on them.
-set probe_layer $::env(IR_PROBE_LAYER)
-if {[llength $partitions]} {
-  set lef [open $out/probes.lef w]
-  puts $lef "VERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;\nDIVIDERCHAR \"/\" ;"
+set lef [open $out/sinks.lef w]
+puts $lef "VERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;\nDIVIDERCHAR \"/\" ;"
+foreach layer [lsort -unique [lmap shape $shapes {lindex $shape 2}]] {
   foreach {net use} {VDD POWER VSS GROUND} {
-    puts $lef "MACRO ir_probe_$net\n  CLASS BLOCK ;\n  ORIGIN 0 0 ;\n  SIZE 0.032 BY 0.032 ;"
-    puts $lef "  PIN $net\n    DIRECTION INOUT ;\n    USE $use ;\n    PORT\n      LAYER $probe_layer ;"
-    puts $lef "        RECT 0 0 0.032 0.032 ;\n    END\n  END $net\nEND ir_probe_$net"
+    puts $lef "MACRO ir_sink_${net}_$layer\n  CLASS BLOCK ;\n  ORIGIN 0 0 ;\n  SIZE 0.016 BY 0.016 ;"
+    puts $lef "  PIN $net\n    DIRECTION INOUT ;\n    USE $use ;\n    PORT\n      LAYER $layer ;"
+    puts $lef "        RECT 0 0 0.016 0.016 ;\n    END\n  END $net\nEND ir_sink_${net}_$layer"
   }
-  puts $lef "END LIBRARY"
-  close $lef
-  read_lef -library $out/probes.lef
+}
+puts $lef "END LIBRARY"
+close $lef
+read_lef -library $out/sinks.lef
 
-  set half [expr {$dbu * 0.016}]
-  foreach net {VDD VSS} {
-    set probe_master [$db findMaster ir_probe_$net]
-    set supply [$block findNet $net]
-    set count 0
-    foreach swire [$supply getSWires] {
-      foreach sbox [$swire getWires] {
-        if {![$sbox isVia]} {
-          continue
-        }
-        set via [$sbox getTechVia]
-        if {$via eq "NULL"} {
-          set via [$sbox getBlockVia]
-        }
-        if {[[$via getBottomLayer] getName] ne $probe_layer} {
-          continue
-        }
-        lassign [$sbox getViaXY] x y
-        foreach partition $partitions {
-          set box [$partition getBBox]
-          if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
-            set probe [odb::dbInst_create $block $probe_master "ir_probe.[$partition getName].$net.[incr count]"]
-            $probe setLocation [expr {int($x - $half)}] [expr {int($y - $half)}]
-            $probe setPlacementStatus FIRM
-            [$probe findITerm $net] connect $supply
-            set_pdnsim_inst_power -inst [$probe getName] -power 0
-            break
-          }
-        }
-      }
-    }
-    puts $settings "probes: $count on the $net vias onto the partitions' $probe_layer pins"
+set half [expr {$dbu * 0.008}]
+set table [open $out/sinks.csv w]
+puts $table "sink,block,net,layer,x,y"
+set count 0
+foreach shape $shapes {
+  lassign $shape inst net layer x y
+  set sink [odb::dbInst_create $block [$db findMaster ir_sink_${net}_$layer] ir_sink_[incr count]]
+  $sink setLocation [expr {round($x - $half)}] [expr {round($y - $half)}]
+  $sink setPlacementStatus FIRM
+  [$sink findITerm $net] connect [$block findNet $net]
+  dict lappend groups($net) [$inst getName] [$sink getName]
+  puts $table "[$sink getName],[$inst getName],$net,$layer,[expr {$x / double($dbu)}],[expr {$y / double($dbu)}]"
+}
+close $table
+foreach net {VDD VSS} {
+  if {![info exists groups($net)]} {
+    set groups($net) {}
   }
+  set count [llength [concat {*}[dict values $groups($net)]]]
+  puts $settings "sinks: $count on $net, at the centres of the pin shapes of [dict size $groups($net)] blocks"
 }
 
 # The analysis takes a feed point that lies off its net's straps without complaint, so a bump
@@ -210,19 +265,109 @@ if {$::env(IR_VSRC_DIR) ne ""} {
     puts $settings "feed points: $points of $net, all on its $::env(IR_BUMP_LAYER) straps"
   }
 }
-close $settings
 
-# both rails
+proc sink_drops {path net supply} {
+  set drops [dict create]
+  set handle [open $path]
+  foreach line [split [read $handle] "\n"] {
+    if {[string match ir_sink_* $line]} {
+      set fields [split $line ,]
+      set volts [lindex $fields 5]
+      dict set drops [lindex $fields 0] [expr {$net eq "VDD" ? $supply - $volts : $volts}]
+    }
+  }
+  close $handle
+  return $drops
+}
+
+# both rails at each load
 set_pdnsim_net_voltage -net VDD -voltage $::env(IR_SUPPLY)
 set_pdnsim_net_voltage -net VSS -voltage 0
-foreach net {VDD VSS} {
-  set options [list -net $net -voltage_file $out/$net.csv -error_file $out/$net.connectivity]
-  # a block without source files is fed at its supply pins
-  if {$::env(IR_VSRC_DIR) ne ""} {
-    lappend options -vsrc $::env(IR_VSRC_DIR)/$net.vsrc
-  }
-  file delete -force $out/$net.csv $out/$net.connectivity
-  puts "ir_drop: analysis of $net"
-  analyze_power_grid {*}$options
+foreach inst $blocks {
+  set_pdnsim_inst_power -inst [$inst getName] -power 0
 }
+foreach load $loads {
+  file mkdir $out/$load
+  foreach net {VDD VSS} {
+    set options [list -net $net -voltage_file $out/$load/$net.csv -error_file $out/$load/$net.connectivity]
+    # a block without source files is fed at its supply pins
+    if {$::env(IR_VSRC_DIR) ne ""} {
+      lappend options -vsrc $::env(IR_VSRC_DIR)/$net.vsrc
+    }
+    set tied $groups($net)
+    set share [dict create]
+    dict for {name members} $tied {
+      foreach sink $members {
+        dict set share $sink [expr {1.0 / [llength $members]}]
+      }
+    }
+
+    # The tie is found by rounds. Each sink's current moves by its distance from the block's
+    # common drop over its own resistance, taken from its last two rounds (at first its drop
+    # over its current), until the drops of a block's sinks differ by less than
+    # IR_TIE_TOLERANCE of the highest, or of 1 mV where that is lower.
+    set last [dict create]
+    for {set round 1} {1} {incr round} {
+      dict for {name members} $tied {
+        foreach sink $members {
+          set_pdnsim_inst_power -inst $sink -power [expr {$power($load,$name) * [dict get $share $sink]}]
+        }
+      }
+      file delete -force $out/$load/$net.csv $out/$load/$net.connectivity
+      puts "ir_drop: $load load, analysis of $net, round $round"
+      with_output_to_variable report { analyze_power_grid {*}$options }
+      set drops [sink_drops $out/$load/$net.csv $net $::env(IR_SUPPLY)]
+      set spread 0.0
+      dict for {name members} $tied {
+        set values [lmap sink $members {dict get $drops $sink}]
+        set high [tcl::mathfunc::max {*}$values]
+        set low [tcl::mathfunc::min {*}$values]
+        set spread [expr {max($spread, ($high - $low) / max($high, 1e-3))}]
+        set conductance 0.0
+        set weighted 0.0
+        foreach sink $members {
+          set now [dict get $share $sink]
+          set drop [expr {max([dict get $drops $sink], 1e-9)}]
+          set rate [expr {$drop / $now}]
+          if {[dict exists $last $sink]} {
+            lassign [dict get $last $sink] before dropped
+            if {abs($now - $before) > 1e-3 * $now && ($drop - $dropped) / ($now - $before) > 0} {
+              set rate [expr {($drop - $dropped) / ($now - $before)}]
+            }
+          }
+          dict set last $sink [list $now $drop]
+          set slope($sink) $rate
+          set conductance [expr {$conductance + 1.0 / $rate}]
+          set weighted [expr {$weighted + $drop / $rate}]
+        }
+        set target [expr {$weighted / $conductance}]
+        set total 0.0
+        foreach sink $members {
+          lassign [dict get $last $sink] now drop
+          set next [expr {max(0.1 * $now, $now + ($target - $drop) / $slope($sink))}]
+          dict set share $sink $next
+          set total [expr {$total + $next}]
+        }
+        foreach sink $members {
+          dict set share $sink [expr {[dict get $share $sink] / $total}]
+        }
+      }
+      puts "ir_drop: widest spread [format %.4f $spread]"
+      if {$spread <= $::env(IR_TIE_TOLERANCE) || $round >= $::env(IR_TIE_ROUNDS)} {
+        break
+      }
+    }
+    puts $report
+    set handle [open $out/$load/$net.rpt w]
+    puts $handle $report
+    puts $handle "tie: $round rounds, widest spread [format %.4f $spread] of a block's drop"
+    close $handle
+    if {$spread > $::env(IR_TIE_TOLERANCE)} {
+      puts "Error: $net at the $load load: the sinks of a block still differ by\
+        [format %.2f [expr {$spread * 100}]]% after $round rounds"
+      exit 1
+    }
+  }
+}
+close $settings
 puts "ir_drop: done"
