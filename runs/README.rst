@@ -122,3 +122,14 @@ reached or the figure was not taken.
      - 0
      - 33,331 synthesized
      - 
+   * - `IR analysis <08-ir-analysis.rst>`_
+     - 3e950b1
+     - aare_aclr
+     - static IR of the final layouts (55b6935) against sign-off
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
