@@ -30,7 +30,7 @@ IR_SHEET_RESISTANCE ?= M1 1.267515 M2 0.8321598 M3 0.6538518 M4 0.4873992 M5 0.4
   V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3
 # each feed point covers the width of the M9 strap under its pad
 IR_BUMP_SIZE ?= 2.0
-IR_BUMP_LAYER ?= M9
+IR_BUMP_LAYERS ?= M9 M8
 
 # Loads: spec takes each macro at the specification's draw, signoff at its Liberty power at the
 # same activity plus that draw, as sign-off counts it. Each partition instance enters the top
@@ -58,7 +58,7 @@ ir_env = IR_LIBS='$(1)' IR_ODB=$(2) IR_SDC=$(3) IR_SPEF=$(4) IR_OUT=$(5) \
   IR_SAIF='$(6)' IR_SAIF_SCOPE="$(7)" IR_BLOCK_POWER='$(8)' IR_VSRC_DIR='$(9)' \
   IR_SUPPLY=$(IR_SUPPLY) IR_SHEET_RESISTANCE='$(IR_SHEET_RESISTANCE)' IR_MACRO_POWER='$(IR_MACRO_POWER)' \
   IR_INPUT_ACTIVITY=$(IR_INPUT_ACTIVITY) IR_STATIC_INPUTS='$(IR_STATIC_INPUTS)' \
-  IR_CLOCK_GATES='$(IR_CLOCK_GATES)' IR_GATE_ENABLE=$(IR_GATE_ENABLE) IR_BUMP_LAYER=$(IR_BUMP_LAYER) \
+  IR_CLOCK_GATES='$(IR_CLOCK_GATES)' IR_GATE_ENABLE=$(IR_GATE_ENABLE) IR_BUMP_LAYERS='$(IR_BUMP_LAYERS)' \
   IR_LOADS='$(IR_LOADS)' IR_TIE_TOLERANCE=$(IR_TIE_TOLERANCE) IR_TIE_ROUNDS=$(IR_TIE_ROUNDS)
 
 IR_COMMIT = $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- scripts/ir_drop.tcl scripts/ir_report.py mk/ir.mk || echo ', with local changes')
@@ -99,11 +99,18 @@ ir-drop-top: ir-drop-path
 	$(IR_PYTHON) scripts/ir_report.py level --run $(IR_DIR)/aare_aclr --level aare_aclr --loads $(IR_LOADS) \
 	  --supply $(IR_SUPPLY) --budget $(IR_TOP_SHARE) --scale 1.25 --min-annotated $(IR_MIN_ANNOTATED)
 
-# A top result without its VSS voltage file at sign-off's load and a limit below every drop at
-# the specification's draws must both fail the check, and limits of 100% must let the same
-# results pass.
+# A top result without its VSS voltage file at sign-off's load, feed points 1 um off their
+# straps' centre lines and a limit below every drop at the specification's draws must each fail
+# the check, and limits of 100% must let the same results pass.
 ir-drop-bad:
-	rm -rf $(IR_DIR)/bad; mkdir -p $(IR_DIR)/bad; cp -r $(IR_DIR)/aare_aclr $(IR_DIR)/bad/aare_aclr
+	rm -rf $(IR_DIR)/bad; mkdir -p $(IR_DIR)/bad/shifted; cp -r $(IR_DIR)/aare_aclr $(IR_DIR)/bad/aare_aclr
+	for net in VDD VSS; do \
+	  awk -F', ' '{ printf "%.3f, %s, %s, %s\n", $$1 + 1.0, $$2, $$3, $$4 }' $(IR_DIR)/aare_aclr/$$net.vsrc \
+	    > $(IR_DIR)/bad/shifted/$$net.vsrc; \
+	done
+	! $(call ir_env,$(TOP_LIBS) $(IR_PATH_LIB),$(IR_TOP_ODB),$(IR_TOP_SDC),$(IR_TOP_SPEF),$(IR_DIR)/bad/shifted,$(IR_TOP_SAIF),$(IR_TOP_SAIF_SCOPE),$(IR_DIR)/aare_aclr/partitions.txt,$(IR_DIR)/bad/shifted) \
+	  $(PNR_SCRIPT) scripts/ir_drop.tcl > $(IR_DIR)/bad/shifted/ir.log 2>&1
+	grep "^Error: .* feed points" $(IR_DIR)/bad/shifted/ir.log
 	rm $(IR_DIR)/bad/aare_aclr/signoff/VSS.csv
 	! $(IR_PYTHON) scripts/ir_report.py level --run $(IR_DIR)/bad/aare_aclr --level aare_aclr --loads $(IR_LOADS) \
 	  --supply $(IR_SUPPLY) --budget $(IR_TOP_SHARE)

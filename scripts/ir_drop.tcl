@@ -225,15 +225,17 @@ foreach net {VDD VSS} {
   puts $settings "sinks: $count on $net, at the centres of the pin shapes of [dict size $groups($net)] blocks"
 }
 
-# The analysis takes a feed point that lies off its net's straps without complaint, so a bump
-# file of another grid would pass unseen: every point must lie on a strap of its own net.
+# The analysis takes a feed point that lies off its net's straps without complaint, and a bump
+# file of the next grid still put every point on some strap of its net on the older layout.
+# Each point must lie on the centre line of a strap of its own net on every layer of
+# IR_BUMP_LAYERS, which are the straps whose crossings the bump file names.
 if {$::env(IR_VSRC_DIR) ne ""} {
   foreach net {VDD VSS} {
     set straps {}
     foreach swire [[$block findNet $net] getSWires] {
       foreach sbox [$swire getWires] {
-        if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq $::env(IR_BUMP_LAYER)} {
-          lappend straps [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        if {![$sbox isVia] && [[$sbox getTechLayer] getName] in $::env(IR_BUMP_LAYERS)} {
+          lappend straps [list [[$sbox getTechLayer] getName] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
         }
       }
     }
@@ -245,24 +247,35 @@ if {$::env(IR_VSRC_DIR) ne ""} {
       set x [expr {round($x * $dbu)}]
       set y [expr {round($y * $dbu)}]
       incr points
-      set on 0
+      set found {}
       foreach strap $straps {
-        lassign $strap x0 y0 x1 y1
-        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-          set on 1
-          break
+        lassign $strap layer x0 y0 x1 y1
+        if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} {
+          continue
+        }
+        if {$x1 - $x0 < $y1 - $y0} {
+          set centred [expr {abs(2 * $x - $x0 - $x1) <= 2}]
+        } else {
+          set centred [expr {abs(2 * $y - $y0 - $y1) <= 2}]
+        }
+        if {$centred} {
+          lappend found $layer
         }
       }
-      if {!$on} {
-        incr off
+      foreach layer $::env(IR_BUMP_LAYERS) {
+        if {$layer ni $found} {
+          incr off
+          break
+        }
       }
     }
     close $handle
     if {$points == 0 || $off > 0} {
-      puts "Error: $off of $points feed points of $net lie off its $::env(IR_BUMP_LAYER) straps"
+      puts "Error: $off of $points feed points of $net lie off the centre lines of its\
+        $::env(IR_BUMP_LAYERS) straps"
       exit 1
     }
-    puts $settings "feed points: $points of $net, all on its $::env(IR_BUMP_LAYER) straps"
+    puts $settings "feed points: $points of $net, all on the centre lines of its $::env(IR_BUMP_LAYERS) straps"
   }
 }
 
