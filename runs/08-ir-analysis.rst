@@ -57,10 +57,12 @@ classes, closes about a third of the macros' gap. Neither change was kept,
 because each would only stand in for the other tool's mesh.
 
 The bump file in the working tree belongs to the next top grid. On the
-current layout its feed points still lie on straps of their own nets, so
+current layout its feed points still lay on straps of their own nets, so
 the feed check passed, and the right-hand partitions read 11.6 to 11.8 mV
-instead of 18.2 to 18.5 mV on VDD. The comparison takes the committed bump
-file, which matches these layouts.
+instead of 18.2 to 18.5 mV on VDD. Each feed point must now lie on the
+centre lines of its net's M9 and M8 straps, which that file fails (624 of
+624 VDD points off). The comparison takes the committed bump file, which
+matches these layouts (``IR_BUMPS``).
 
 Comparison
 ----------
@@ -107,7 +109,7 @@ Per-instance check
 ``make ir-drop`` took 4 min 12 s on 4 threads for both levels and both
 loads. The total adds the top's drop at an instance's pins to the
 partition's own worst drop, at each load (lines of ``build/ir/summary.txt``,
-commit 3e950b1)::
+commit ed405b9)::
 
   instance  rail load  |      macros at the specification's draws      |       sign-off's load (Liberty + draws)
   u_path2   VDD  full  |    10.75  1.71%   1.80  0.29%  12.55  1.99%   |    18.18  2.89%   2.52  0.40%  20.69  3.28%
@@ -123,9 +125,11 @@ and the worst total of 4.35% at 1.25 times full load. Sign-off's own parts
 add up to 3.50% for ``u_path3`` on VSS at full load, where the check reads
 3.48%.
 
-``make ir-drop-bad`` removed the top's VSS voltage file at sign-off's load
-(``no voltage file``, exit 1) and set a limit of 0.01% at the
-specification's draws (8 failures); limits of 100% passed.
+``make ir-drop-bad`` failed on each bad input: feed points 1 um off their
+straps' centre lines (``624 of 624 feed points of VDD lie off the centre
+lines``), the top's VSS voltage file at sign-off's load removed (``no
+voltage file``), and a limit of 0.01% at the specification's draws (8
+failures). Limits of 100% passed.
 
 Not closed
 ----------

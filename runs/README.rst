@@ -123,7 +123,7 @@ reached or the figure was not taken.
      - 33,331 synthesized
      - 
    * - `IR analysis <08-ir-analysis.rst>`_
-     - 3e950b1
+     - ed405b9
      - aare_aclr
      - static IR of the final layouts (55b6935) against sign-off
      - 
