@@ -29,9 +29,9 @@ The second cause is the load. Sign-off counts each macro at its Liberty
 power at the workload's activity plus the specification's draw (in the
 partition 4.1 mW more for each memory and 8.1 mW for each register file).
 A partition then draws 180.2 mW, 101.2 mW of it in the macros, against
-107 mW with the draws alone. The check now runs both loads in one session, and the
-partitions enter the top with their own runs' power at each load. Its
-cells' power agrees with sign-off's to about 1% (79.9 and 79.0 mW a
+107 mW with the draws alone. The check now runs both loads in one session,
+and the partitions enter the top with their own runs' power at each load.
+Its cells' power agrees with sign-off's to about 1% (79.9 and 79.0 mW a
 partition), and its whole die reads 776 mW at sign-off's load.
 
 The resistances were not a cause. The layout databases already hold the
@@ -47,8 +47,8 @@ in the session's units: without Liberty read first, 0.01 kohm/um became
 The remaining difference comes from how the two analyses mesh the grid.
 They place different numbers of resistors (M1 to M2 in the partition:
 373,746 in sign-off's current file, 90,488 in the layout tool's network),
-and at the top the
-check reads 1 to 4% lower than sign-off. At the partition it reads higher:
+and at the top the check reads 1 to 4% lower than sign-off. At the
+partition it reads higher:
 the register files' pins 26% on VDD and the worst cell 8.5% on VSS. Most
 of the cells' gap lies in M1 along the 18 nm rails, since a third of M1's
 sheet resistance brings them below sign-off. Giving V5 an eighth of its
@@ -90,8 +90,11 @@ partition, worst           VDD     2.00      2.47       2.52       +26%
 partition, worst           VSS     2.97      3.23       3.23       +8.5%
 =========================  ======  ========  =========  =========  ==========
 
-The top's worst lies at ``u_path3``'s pins in both analyses. Each step at
-``u_path3``'s VSS pins, from the check's earlier figure:
+The top's worst lies at ``u_path3``'s pins in both analyses. At the
+specification's draws (463 mW), which sign-off does not run, the check's
+worst at the top went from 3.81 to 10.94 mV on VDD and from 4.70 to
+11.06 mV on VSS. Each step at ``u_path3``'s VSS pins, from the check's
+earlier figure:
 
 =====================================================  ==========
 check                                                  mV
@@ -135,8 +138,8 @@ Not closed
 ----------
 
 * The top's grid misses its 1.8% share at sign-off's load on every
-  instance's VSS pins and on ``u_path2`` and ``u_path3``'s VDD pins. This
-  stands in the open items.
+  instance's VSS pins and on ``u_path2`` and ``u_path3``'s VDD pins, as
+  sign-off's IR item in the open items says.
 * The partition's own drop reads 0.5 mV (VDD) and 0.25 mV (VSS) above
   sign-off's, from the mesh of the layout tool's analysis. The check errs
   on the high side there.
