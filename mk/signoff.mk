@@ -1,6 +1,7 @@
-# the whole sign-off of both levels from a clean checkout, outside CI: the partition first,
-# since the top is built and judged on its views, then the project's own checks on the final
-# layouts and the hand-off views
+# the whole sign-off of both levels from a clean checkout, outside CI: the layout of both
+# levels, the sign-off of the partition and then of the top, which is built and judged on the
+# partition's views and report, the project's own checks on the final layouts and the hand-off
+# views
 
 SIGNOFF_DIR ?= $(BUILD)/signoff
 SIGNOFF_THREADS ?= 4
@@ -26,9 +27,54 @@ signoff-own: signoff-layout
 	done; \
 	[ -z "$$failed" ] || { echo "own checks that fail:$$failed"; exit 1; }
 
-# every part runs, and the target fails at the end if any part failed
-signoff: signoff-layout
-	@failed=""; for part in signoff-path signoff-top signoff-own handoff; do \
-	  $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
-	done; \
-	[ -z "$$failed" ] || { echo "sign-off parts that fail:$$failed"; exit 1; }
+# parts of make signoff
+# After the layout the parts run side by side at pinned thread counts, 14 in all while the
+# partition's sign-off runs. The top's sign-off reads the partition's report, so it follows
+# that run whatever it gives, and runs alone at 4 threads, since its last run took about
+# 30 GB at 3. The IR drop reads the power check's workload activity, so the two power checks
+# form one lane and the other own checks with the hand-off another. Each part's make runs
+# serially, so no file is built by two jobs at once, such as the RTL bench that both power
+# windows need.
+SIGNOFF_PART_DIR ?= $(BUILD)/signoff-parts
+SIGNOFF_LAYOUT_THREADS ?= 14
+SIGNOFF_PATH_THREADS ?= 8
+SIGNOFF_TOP_THREADS ?= 4
+SIGNOFF_POWER_THREADS ?= 4
+SIGNOFF_OWN_THREADS ?= 2
+SIGNOFF_POWER_CHECKS := $(filter power-ratio ir-drop,$(SIGNOFF_OWN_CHECKS))
+SIGNOFF_OTHER_CHECKS := $(filter-out power-ratio ir-drop,$(SIGNOFF_OWN_CHECKS)) handoff
+SIGNOFF_PARTS := layout aclr_path aare_aclr $(SIGNOFF_POWER_CHECKS) $(SIGNOFF_OTHER_CHECKS)
+
+signoff_part_make = $(MAKE) --no-print-directory -j1 $(1) TOOL_THREADS=$(2)
+signoff_part_run = signoff run signoff/$(1).toml -j $(2) --out $(SIGNOFF_DIR)/$(1)
+
+# Only a failed layout stops the parts that follow it. Any other part ends with exit 0, so that
+# the next in its lane still runs, and the summary judges it from its record.
+.PHONY: $(addprefix signoff-part-,$(SIGNOFF_PARTS))
+signoff-part-layout:
+	@$(call run_part,layout,$(call signoff_part_make,signoff-layout,$(SIGNOFF_LAYOUT_THREADS)),$(SIGNOFF_PART_DIR)); \
+	exit $$status
+
+signoff-part-aclr_path: signoff-part-layout
+	@$(call run_part,aclr_path,$(call signoff_part_run,aclr_path,$(SIGNOFF_PATH_THREADS)),$(SIGNOFF_PART_DIR))
+
+signoff-part-aare_aclr: signoff-part-aclr_path
+	@$(call run_part,aare_aclr,$(call signoff_part_run,aare_aclr,$(SIGNOFF_TOP_THREADS)),$(SIGNOFF_PART_DIR))
+
+$(addprefix signoff-part-,$(SIGNOFF_POWER_CHECKS)): signoff-part-%: signoff-part-layout
+	@$(call run_part,$*,$(call signoff_part_make,$*,$(SIGNOFF_POWER_THREADS)) POWER_THREADS=$(SIGNOFF_POWER_THREADS),$(SIGNOFF_PART_DIR))
+
+$(addprefix signoff-part-,$(SIGNOFF_OTHER_CHECKS)): signoff-part-%: signoff-part-layout
+	@$(call run_part,$*,$(call signoff_part_make,$*,$(SIGNOFF_OWN_THREADS)),$(SIGNOFF_PART_DIR))
+
+# each lane in its listed order
+signoff_lane = $(if $(word 2,$(1)),$(eval signoff-part-$(word 2,$(1)): signoff-part-$(firstword $(1)))$(call \
+	signoff_lane,$(wordlist 2,$(words $(1)),$(1))))
+$(call signoff_lane,$(SIGNOFF_POWER_CHECKS))
+$(call signoff_lane,$(SIGNOFF_OTHER_CHECKS))
+
+# every part runs, and the run fails at the end if any part failed or did not run
+signoff:
+	@rm -rf $(SIGNOFF_PART_DIR) && mkdir -p $(SIGNOFF_PART_DIR)
+	@$(MAKE) --no-print-directory -k -j $(words $(SIGNOFF_PARTS)) $(addprefix signoff-part-,$(SIGNOFF_PARTS)); \
+	$(call part_summary,$(SIGNOFF_PART_DIR),$(SIGNOFF_PARTS),sign-off)
