@@ -201,6 +201,8 @@ task automatic test_channels();
     upper_setup(pair);
     measure_synthetic($sformatf("channels %0d and %0d above 2^34", 2 * pair, 2 * pair + 1), 1'b0, 4, 12, 1'b0);
   end
+
+  measure_held_digits();
 endtask
 
 // spectra that the bench predicts itself: with taps 1 to 4 at zero, an impulse on
@@ -511,6 +513,95 @@ task automatic measure_synthetic(input string what, input bit flat, input int wa
              bin_reads ? $sformatf(", bins %0d, %0d, %0d and %0d", probe_bins[0], probe_bins[1], probe_bins[2], probe_bins[3]) : "",
              failing);
   finish_measurement(what);
+endtask
+
+// The power stage's top radix-8 booth digit of a part is zero only from -16384 to 16383.
+// A tone of parts near 17000 at output position 1 (bins 256 and 768) is followed at position
+// 2 (bins 128 and 640) by a weak one of parts near -150, whose top digit is zero again. Even
+// frames carry lane 0's tones and odd frames lane 1's, so all four parts see it. The paths
+// take the same samples and must agree on every channel sum.
+task automatic measure_held_digits();
+  localparam real PI = 3.14159265358979;
+  logic [55:0] pair;
+  logic [31:0] data;
+  logic [31:0] first [32];
+  int big_bin;
+  int weak_bin;
+  int sample;
+  int value;
+  int wrong;
+  int nonzero;
+  real angle;
+  real level [2];
+  bit seen;
+
+  write_reg(COEF_FILL, 32'h0008_0000);
+  write_reg(COEF_FILL, 32'h0000_8001);
+  for (int j = 0; j < 16; j++) begin
+    layout_start[j] = 10'(64 * j);
+    layout_stop[j] = 10'(64 * j + 63);
+    layout_shaped[j] = 1'b0;
+    layout_enable[j] = 1'b1;
+    layout_limit[j] = 24'd0;
+  end
+  write_layout();
+  wait_status_clear(FILL_BUSY, 100, "FILL_BUSY after the tone coefficients");
+
+  // the filter takes -4 x, so each part is a quarter of the wanted transform output
+  for (int frame = 0; frame < 8; frame++) begin
+    big_bin = frame % 2 == 0 ? 256 : 768;
+    weak_bin = frame % 2 == 0 ? 128 : 640;
+    for (int index = 0; index < 512; index++) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        sample = 2 * index + lane;
+        angle = 2.0 * PI * real'(sample) / 1024.0;
+        level[0] = 17000.0 * ($cos(angle * big_bin) - $sin(angle * big_bin))
+                   - 150.0 * ($cos(angle * weak_bin) - $sin(angle * weak_bin));
+        level[1] = 17000.0 * ($cos(angle * big_bin) + $sin(angle * big_bin))
+                   - 150.0 * ($cos(angle * weak_bin) + $sin(angle * weak_bin));
+        for (int part = 0; part < 2; part++) begin
+          value = int'(-level[part] / 4.0);
+          pair[28 * lane + 14 * part +: 14] = 14'(value > 8191 ? 8191 : value < -8192 ? -8192 : value);
+        end
+      end
+      stim[512 * frame + index] = {4{pair}};
+    end
+  end
+  stim_count = 4096;
+  case_warmup = 4;
+  case_frames = 4;
+  write_reg(WARMUP, 32'd4);
+  write_reg(FRAMES, 32'd4);
+
+  run_to_done(500 + random_below(512), seen);
+  if (!seen)
+    return;
+  read_reg(STATUS, data);
+  if (data[DONE] !== 1'b1 || data[RUNNING] !== 1'b0 || data[GAP] !== 1'b0 || data[MISALIGN] !== 1'b0)
+    fail($sformatf("held digits: STATUS %h at the end", data));
+
+  wrong = 0;
+  nonzero = 0;
+  for (int path = 0; path < 4; path++)
+    for (int item = 0; item < 32; item++) begin
+      read_reg(path_reg(path, P_POWER + 16'(item)), data);
+      if (path == 0) begin
+        first[item] = data;
+        if (data !== 32'h0)
+          nonzero++;
+      end else if (data !== first[item]) begin
+        wrong++;
+        if (wrong <= 8)
+          $display("  path %0d POWER word %0d reads %h, path 0 %h", path, item, data, first[item]);
+      end
+    end
+  if (wrong > 0)
+    fail($sformatf("held digits: %0d channel sums differ between paths", wrong));
+  else if (nonzero < 4)
+    fail($sformatf("held digits: only %0d channel sum words of path 0 are not zero", nonzero));
+  else
+    $display("held digits: the channel sums of all paths match");
+  finish_measurement("held digits");
 endtask
 
 // mask and ACLR alarms, interrupt enables
