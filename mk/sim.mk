@@ -10,7 +10,9 @@ TB_RTL ?= rtl/aclr_pkg.sv \
 	$(sort $(wildcard rtl/path_*.sv)) rtl/aclr_path.sv \
 	$(filter-out rtl/aare_aclr.sv,$(sort $(wildcard rtl/aare_*.sv))) rtl/aare_aclr.sv \
 	$(sort $(wildcard macros/*.v))
-TB_SOURCES ?= tb/aclr_reg_port.sv tb/tb_aare_aclr.sv
+# the invariants are bound into RTL modules, so they stay out of the sign-off's bench, which
+# must not reach inside the design
+TB_SOURCES ?= tb/aclr_reg_port.sv tb/tb_aare_aclr.sv tb/tb_aare_aclr_invariants.sv
 TB_INCLUDES := tb/tb_aare_aclr_tests.svh
 
 # one word a run, plusargs joined by commas
@@ -24,7 +26,7 @@ FOUR_STATE_RUN ?= test=reset_both,seed=3
 
 TB_BINARY := $(TB_BUILD)/obj/tb
 
-.PHONY: bench bench-build bench-four-state bench-four-state-bad bench-bad
+.PHONY: bench bench-build bench-four-state bench-four-state-bad bench-bad bench-invariants-bad
 
 $(TB_BINARY): $(TB_RTL) $(TB_SOURCES) $(TB_INCLUDES)
 	@mkdir -p $(TB_BUILD)
@@ -100,3 +102,50 @@ bench-four-state-bad:
 	else \
 		echo "the four-state run missed an unknown irq_alarm"; exit 1; \
 	fi
+
+# each invariant fails on an RTL copy that breaks it, in one short run of the simulator:
+# no row below 2i of a product, a transform without its clear, accumulators' done ahead of
+# the statistics' one, a stream from position 1, a hole in res_valid
+INVARIANT_BAD := $(TB_BUILD)/invariants_bad
+INVARIANT_RUN ?= test=alarm
+invariant_product_file := rtl/path_chacc_product.sv
+invariant_product_edit := s/row\[i\] = '0;/row[i] = 48'(i);/
+invariant_product_says := row 1 of the weight product
+invariant_transform_file := rtl/aclr_path.sv
+invariant_transform_edit := /path_fft u_fft/,/);/ s/(clear)/(1'b0)/
+invariant_transform_says := a run reached the transform with no clear
+invariant_done_file := rtl/path_chacc.sv
+invariant_done_edit := s/else if (last\[10\])/else if (last[0])/
+invariant_done_says := the channel accumulators' done rose before
+invariant_stream_file := rtl/path_binstat.sv
+invariant_stream_edit := /if (check & !stream_active)/,/end else/ s/stream_position <= '0;/stream_position <= 11'd1;/
+invariant_stream_says := a result stream started at position 1
+invariant_mask_file := rtl/path_binstat.sv
+invariant_mask_edit := s/res_valid <= stream_active;/res_valid <= stream_active \& (stream_position != 11'd600);/
+invariant_mask_says := bin [0-9]* took a leaving word that came without res_valid
+
+define invariant_bad_run
+	@mkdir -p $(INVARIANT_BAD)/$(1)
+	@sed -e "$(invariant_$(1)_edit)" $(invariant_$(1)_file) > $(INVARIANT_BAD)/$(1)/$(notdir $(invariant_$(1)_file))
+	@if cmp -s $(invariant_$(1)_file) $(INVARIANT_BAD)/$(1)/$(notdir $(invariant_$(1)_file)); then \
+		echo "$(1): the edit did not apply to $(invariant_$(1)_file)"; exit 1; fi
+	@cd $(INVARIANT_BAD)/$(1) && $(SIM_RUN) --timescale 1ns/1ps -I$(CURDIR)/tb --top-module tb_aare_aclr \
+		$(addprefix $(CURDIR)/,$(filter-out $(invariant_$(1)_file),$(TB_RTL)) $(TB_SOURCES)) \
+		$(CURDIR)/$(INVARIANT_BAD)/$(1)/$(notdir $(invariant_$(1)_file)) +cases=$(CURDIR)/tests/cases \
+		$$(echo "+$(INVARIANT_RUN)" | sed 's/,/ +/g') +period_ns=$(TB_PERIOD_NS) > run.log 2>&1; true
+	@log=$(INVARIANT_BAD)/$(1)/run.log; grep -m 1 "invariant: $(invariant_$(1)_says)" $$log; \
+	if grep -q "invariant: $(invariant_$(1)_says)" $$log && \
+	   [ "$$(grep -v -E '^(- |FIGURE )' $$log | tail -n 1)" != "BENCH PASS" ]; then \
+		echo "$(1): the broken invariant was caught"; \
+	else \
+		echo "$(1): the run missed the broken invariant ($$log)"; exit 1; \
+	fi
+endef
+
+bench-invariants-bad:
+	@rm -rf $(INVARIANT_BAD)
+	$(call invariant_bad_run,product)
+	$(call invariant_bad_run,transform)
+	$(call invariant_bad_run,done)
+	$(call invariant_bad_run,stream)
+	$(call invariant_bad_run,mask)
