@@ -59,7 +59,9 @@ equiv_run = cd "$$(realpath $(2))" && $(EQCHECK) --config $(1)/equiv.yaml >$(1)/
 
 # layout: the flow runs on laypnr, fed the synthesized netlist; own scripts run as
 # $(PNR_SCRIPT) SCRIPT.tcl
-PNR_FLOW_VARS = OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(TOOL_THREADS)
+# after detailed routing, laypnr's own repair on the extracted design (tools/routed_repair.tcl)
+PNR_FLOW_VARS = OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(TOOL_THREADS) \
+  POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/routed_repair.tcl
 PNR_SCRIPT = $(LAYPNR) -exit -threads $(TOOL_THREADS)
 
 # simulation
