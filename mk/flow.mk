@@ -8,8 +8,11 @@ PNR_PATH_SDC     ?= $(firstword $(wildcard constraints/aclr_path/flow.sdc) const
 PNR_TOP_SDC      ?= $(firstword $(wildcard constraints/aare_aclr/flow.sdc) constraints/aare_aclr/func.sdc)
 include flow/scan.mk
 
-# The platform sets DONT_USE_CELLS itself, so the whole list goes on the command line.
-PNR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+# The platform sets DONT_USE_CELLS itself, so the whole list goes on the command line. Repair
+# may size the rising-edge scan flops up to x3, the largest size that the scan swap maps, since
+# a scan flop that drives a multiplier's partial products held the partition's setup at
+# +5 ps with x1 alone.
+PNR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* SDFHx4* ICG* DFFHQx4* DFFLQx4*
 
 pnr_results = $(PNR_BUILD)/$(1)/results/asap7/$(1)/base
 PATH_ABSTRACT = $(call pnr_results,aclr_path)/aclr_path.lef
@@ -30,7 +33,8 @@ pnr_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # build folder brought back from elsewhere is trusted only where its inputs are unchanged.
 # The netlist is no prerequisite, so layout never starts synthesis. The constraints are
 # sourced where they stand, since they source their neighbours.
-pnr_digest = cat $(2) $(sort $(wildcard constraints/$(1)/*.sdc flow/$(1)/* flow/scripts/* flow/*.mk)) $(4) \
+pnr_digest = { cat $(2) $(sort $(wildcard constraints/$(1)/*.sdc flow/$(1)/* flow/scripts/* flow/*.mk tools/*.tcl)) $(4); \
+  echo '$(PNR_DONT_USE)'; } \
   | sha1sum | cut -d' ' -f1
 pnr_input = results=$(call pnr_results,$(1)); \
   test -f $(2) || { echo "no netlist $(2)"; exit 1; }; \
@@ -191,4 +195,4 @@ check-layout-top:
 bumps:
 	PICTURE_ODB=$(call pnr_results,aare_aclr)/2_floorplan.odb PICTURE_DEF=$(PNR_BUILD)/aare_aclr/2_floorplan.def \
 	  $(PNR_SCRIPT) flow/scripts/write_def.tcl > $(PNR_BUILD)/aare_aclr/bumps.log 2>&1
-	python3 scripts/bumps.py --pitch 50 $(PNR_BUILD)/aare_aclr/2_floorplan.def signoff/aare_aclr.bumps.toml
+	python3 scripts/bumps.py --pitch 50 --block-lef $(PATH_ABSTRACT) $(PNR_BUILD)/aare_aclr/2_floorplan.def signoff/aare_aclr.bumps.toml

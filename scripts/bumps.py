@@ -45,6 +45,36 @@ def read_def(path):
     return die, straps
 
 
+def block_span(def_path, lef_path):
+    # west and east edges of the hardened blocks that the LEF holds, as placed in the DEF
+    sizes = {}
+    macro = None
+    with open(lef_path) as handle:
+        for line in handle:
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                macro = words[1]
+            elif words[:1] == ["SIZE"] and macro:
+                sizes[macro] = (float(words[1]), float(words[3]))
+    units = 1000.0
+    edges = []
+    placed = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
+    with open(def_path) as handle:
+        for line in handle:
+            words = line.split()
+            if words[:1] == ["UNITS"]:
+                units = float(words[3])
+            match = placed.match(line)
+            if match and match.group(2) in sizes:
+                width, height = sizes[match.group(2)]
+                turned = match.group(5) in ("E", "W", "FE", "FW")
+                x = float(match.group(3)) / units
+                edges.append((x, x + (height if turned else width)))
+    if not edges:
+        sys.exit(f"{def_path}: no instance of a block in {lef_path}")
+    return min(edge[0] for edge in edges), max(edge[1] for edge in edges)
+
+
 def under_pad(straps, across, along, pad):
     # straps whose whole width lies under the pad and that run across it
     return [strap for strap in straps
@@ -53,7 +83,9 @@ def under_pad(straps, across, along, pad):
 
 
 def main():
-    # The bumps stand on a checkerboard centred on the die, as the top's grid script has them.
+    # The bumps stand on a checkerboard, as the top's grid script has them: its columns are
+    # centred on the span of the partitions (given by --block-lef), or else on the die, and its
+    # rows on the die.
     # Each pad joins the M9 straps of its own net beneath it, so a bump feeds the grid at every
     # crossing of those straps with the M8 straps of its net under the pad.
     parser = argparse.ArgumentParser(description="bump feed points of the top's grid as power sources")
@@ -61,12 +93,16 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--pitch", type=float, default=50.0)
     parser.add_argument("--pad", type=float, default=25.0, help="side of each bump's pad, um")
+    parser.add_argument("--block-lef", help="LEF of the partitions whose span centres the columns")
     args = parser.parse_args()
 
     (width, height), straps = read_def(args.def_file)
     columns = int((width - 20.0) / args.pitch) + 1
     rows = int((height - 20.0) / args.pitch) + 1
     first_x = (width - (columns - 1) * args.pitch) / 2
+    if args.block_lef:
+        west, east = block_span(args.def_file, args.block_lef)
+        first_x = (west + east - (columns - 1) * args.pitch) / 2
     first_y = (height - (rows - 1) * args.pitch) / 2
 
     sources = {"VDD": [], "VSS": []}

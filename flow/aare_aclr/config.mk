@@ -38,6 +38,7 @@ export MACRO_ROWS_HALO_X    = 2
 export MACRO_ROWS_HALO_Y    = 2
 export TAPCELL_TCL          = $(FLOW_DIR)/scripts/tapcell.tcl
 export PDN_TCL              = $(FLOW_DIR)/aare_aclr/pdn.tcl
+export POST_PDN_TCL         = $(FLOW_DIR)/scripts/via_pads.tcl
 export BUMP_PITCH           = 50.0
 export TOP_STRAP_WIDTH     ?= 2.0
 export TOP_STRAP_PAIRS     ?= 8
@@ -72,6 +73,8 @@ export SKIP_REPORT_METRICS ?= 1
 # clock tree: memory clock pins join the register tree, and repair follows the tree's budgets
 export PRE_CTS_TCL  = $(FLOW_DIR)/scripts/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/aare_aclr/cts_post.tcl
+# registers of these output ports launch one tree level early
+export CLOCK_EARLY_PORTS = irq_*
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_R
 # The tree builder reads the partitions' insertion delay from their views and reaches their
@@ -81,3 +84,9 @@ export HOLD_SLACK_MARGIN = 10
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/aare_aclr/layer_rc.tcl
+
+# repair on the extracted routed design
+# It reads setup about 11 ps better than the final report's extraction of the same layout, so
+# it aims 26 ps above the period. Hold aims at 12 ps.
+export ROUTED_SETUP_MARGIN ?= 26
+export ROUTED_HOLD_MARGIN ?= 12

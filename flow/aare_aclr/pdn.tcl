@@ -3,7 +3,11 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# bumps on a checkerboard centred on the die
+# bumps on a checkerboard, its columns centred on the partitions and its rows on the die
+# The partitions stand 12 um from the west edge and 1.5 um from the east one, so columns
+# centred on the die left the east partitions' outer edge 24 um beyond the last column, and
+# their drop 60% above the west ones'. Centred on the partitions' span, the column pattern
+# is mirror-symmetric over the two partition columns.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set core [$block getCoreArea]
@@ -12,7 +16,20 @@ set die_w [ord::dbu_to_microns [$die xMax]]
 set die_h [ord::dbu_to_microns [$die yMax]]
 set columns [expr { int(($die_w - 20.0) / $pitch) + 1 }]
 set rows [expr { int(($die_h - 20.0) / $pitch) + 1 }]
-set bump_x [expr { ($die_w - ($columns - 1) * $pitch) / 2 }]
+set west {}
+set east {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set box [$inst getBBox]
+    set west [expr { $west eq {} ? [$box xMin] : min($west, [$box xMin]) }]
+    set east [expr { $east eq {} ? [$box xMax] : max($east, [$box xMax]) }]
+  }
+}
+if { $west eq {} } {
+  utl::error FLW 942 "No partition is placed to centre the bumps on."
+}
+set span_centre [ord::dbu_to_microns [expr { ($west + $east) / 2 }]]
+set bump_x [expr { $span_centre - ($columns - 1) * $pitch / 2.0 }]
 set bump_y [expr { ($die_h - ($rows - 1) * $pitch) / 2 }]
 utl::info FLW 941 "Bumps: $columns columns from x $bump_x, $rows rows from y $bump_y, pitch $pitch."
 
@@ -43,14 +60,17 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078 -max_rows 4 -max_columns 4
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114 -max_rows 6 -max_columns 6
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078 -max_rows 8 -max_columns 8
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114 -max_rows 10 -max_columns 10
 
 # partitions: dense M7 over each one, where the top routes no signals, lands on its M6 pins
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells aclr_path
 add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.096 -pitch 1.28 -offset 0.5
-add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078 -max_rows 4 -max_columns 4
-add_pdn_connect -grid partitions -layers {M7 M8} -cut_pitch 0.078 -max_rows 4 -max_columns 4
+# Sign-off put a third of the drop at the partition pins into the V6, V7 and V8 cuts, with
+# the arrays held to 4 x 4 and 6 x 6: larger arrays take no routing track, since each
+# stays inside its M7 strap.
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078 -max_rows 4 -max_columns 8
+add_pdn_connect -grid partitions -layers {M7 M8} -cut_pitch 0.078 -max_rows 8 -max_columns 8
 
 # memories: wide M5 straps over each one land on its M4 supply pins, a pair at its centre line
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram_256x64} \

@@ -34,6 +34,8 @@ export MACRO_ROWS_HALO_X    = 2
 export MACRO_ROWS_HALO_Y    = 2
 export TAPCELL_TCL          = $(FLOW_DIR)/scripts/tapcell.tcl
 export PDN_TCL              = $(FLOW_DIR)/aclr_path/pdn.tcl
+export POST_PDN_TCL         = $(FLOW_DIR)/aclr_path/pdn_post.tcl
+export PATH_PIN_SEGMENTS    ?= 16
 # supply pins: M6 straps in VDD and VSS pairs
 export PATH_PIN_WIDTH      ?= 0.288
 export PATH_PIN_PITCH      ?= 2.7
@@ -73,3 +75,9 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 10
 # The global route's estimates read the filter's sums some 10 ps better than the extraction.
 export SETUP_SLACK_MARGIN = 10
+
+# repair on the extracted routed design
+# It reads setup about 11 ps better than the final report's extraction of the same layout, so
+# it aims 26 ps above the period. Hold aims at 12 ps.
+export ROUTED_SETUP_MARGIN ?= 26
+export ROUTED_HOLD_MARGIN ?= 12
