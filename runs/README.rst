@@ -122,6 +122,17 @@ reached or the figure was not taken.
      - 0
      - 33,331 synthesized
      - 
+   * - `CI and sign-off time <07-ci-and-signoff-time.rst>`_
+     - 490cea0
+     - both
+     - CI to detailed route in 30:54, from 109:59
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - `IR analysis <08-ir-analysis.rst>`_
      - ed405b9
      - aare_aclr
