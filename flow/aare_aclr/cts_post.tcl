@@ -23,4 +23,29 @@ foreach port [get_ports $::env(CLOCK_EARLY_PORTS)] {
   }
 }
 utl::info FLW 984 "$early interrupt registers moved one tree level up."
+
+# The DDC input registers stand at the south end of the spine, where the tree reaches them
+# about 110 ps before the mean arrival that their input budget counts from, and repair padded
+# their inputs for hold until setup failed. Behind a buffer of their own on each leaf net,
+# they take one tree level more.
+set leaves [dict create]
+foreach port [get_ports $::env(CLOCK_LATE_PORTS)] {
+  set net [[ord::get_db_block] findNet [get_full_name $port]]
+  if { $net == "NULL" } {
+    continue
+  }
+  foreach inst [pin_register_of $net 1] {
+    if { [[$inst getMaster] isSequential] } {
+      dict lappend leaves [[[$inst findITerm CLK] getNet] getName] [$inst getName]
+    }
+  }
+}
+set late 0
+dict for {leaf names} $leaves {
+  set pins [lmap name [lsort -unique $names] { get_pins "$name/CLK" }]
+  insert_buffer -buffer_cell [lindex $::env(CTS_BUF_LIST) 0] -load_pins $pins \
+    -buffer_name clkbuf_late -net_name clknet_late
+  incr late [llength $pins]
+}
+utl::info FLW 985 "$late DDC input registers moved one tree level down, on [dict size $leaves] leaf nets."
 source $::env(FLOW_DIR)/scripts/cts_post.tcl
