@@ -4,6 +4,13 @@
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_MODES = func mbist shift
 
+# the grid description quotes the drop budget of mk/ir.mk and what sign-off and the ir-drop
+# analysis measured, where they have run
+GRID_SETTINGS = GRID_SUPPLY=$(IR_SUPPLY) GRID_LIMIT=$(IR_LIMIT) GRID_LOAD_SCALE=$(IR_LOAD_SCALE) \
+  GRID_TOP_SHARE=$(IR_TOP_SHARE) GRID_PARTITION_SHARE=$(IR_PATH_SHARE) \
+  GRID_SIGNOFF_TOP=$(SIGNOFF_DIR)/aare_aclr/report.json GRID_SIGNOFF_PARTITION=$(SIGNOFF_DIR)/aclr_path/report.json \
+  GRID_IR_SUMMARY=$(IR_DIR)/summary.txt
+
 handoff_level = set -e; results=$(call pnr_results,$(1)); out=$(HANDOFF_DIR)/$(1); \
   rm -rf $$out; mkdir -p $$out/sdc; \
   cp $$results/6_final.gds $$out/$(1).gds; \
@@ -16,7 +23,7 @@ handoff_level = set -e; results=$(call pnr_results,$(1)); out=$(HANDOFF_DIR)/$(1
       || { tail -n 20 $$out/sdc/$$mode.log; exit 1; }; \
     test -s $$out/sdc/$$mode.sdc; \
   done; \
-  GRID_ODB=$$results/6_final.odb GRID_OUT=$$out/grid.txt \
+  GRID_ODB=$$results/6_final.odb GRID_OUT=$$out/grid.txt $(GRID_SETTINGS) $(3) \
     $(PNR_SCRIPT) scripts/grid_description.tcl > $$out/grid.log 2>&1 \
     || { tail -n 20 $$out/grid.log; exit 1; }
 
@@ -28,7 +35,7 @@ handoff-path: $(PATH_ABSTRACT)
 	@ls -l $(HANDOFF_DIR)/aclr_path
 
 handoff-top:
-	@$(call handoff_level,aare_aclr,$(TOP_LIBS) $(call pnr_results,aclr_path)/aclr_path_slow.lib)
+	@$(call handoff_level,aare_aclr,$(TOP_LIBS) $(call pnr_results,aclr_path)/aclr_path_slow.lib,GRID_BUMPS=signoff/aare_aclr.bumps.toml GRID_PARTITIONS=aclr_path)
 	cp signoff/aare_aclr.bumps.toml $(HANDOFF_DIR)/aare_aclr/bumps.toml
 	@ls -l $(HANDOFF_DIR)/aare_aclr
 
