@@ -136,7 +136,9 @@ channel's sum above 2^34), a lower bound on the memory test's length, read
 data 0 on a write acknowledge, and the check that no control output is
 unknown after reset. The final runs caught 30 of 30 drawn mutants and 18 of
 20 in control logic at the partition, and 28 of 30 and 19 of 20 at the top.
-These survived, and no test at the ports can catch them:
+These survived. The reasons given for them were later checked as invariants
+of the bench (run record Mutant invariants), and the first proved wrong: a
+measurement at the ports now catches it.
 
 * ``rtl/path_power.sv:66`` (top): the changed match turns the top digit of
   a part between -16384 and -1 into a zero digit without its sign, which

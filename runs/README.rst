@@ -122,6 +122,17 @@ reached or the figure was not taken.
      - 0
      - 33,331 synthesized
      - 
+   * - `mutant invariants <06-mutant-invariants.rst>`_
+     - d8bcb5a
+     - both
+     - bench, coverage and mutants (sign-off); mutants 30 of 30 and 18 of 20 at the partition, 29 of 30 and 19 of 20 at the top
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - `CI and sign-off time <07-ci-and-signoff-time.rst>`_
      - 490cea0
      - both
