@@ -372,7 +372,8 @@ def summary(args):
     spreads = [entry["tie_spread"] for result in [top[load] for load in loads]
                + [paths[instance][load] for instance in paths for load in loads]
                for entry in result["nets"].values()]
-    lines += ["", f"block pins tied within {max(spreads) * 100:.2f}% of their drop (or of 1 mV)"]
+    lines += ["", f"block pins tied within {max(spreads) * 100:.2f}% of their drop (or of 1 mV); "
+              "each block's figure is its highest sink's drop, at or above the tied drop"]
     lines += ["", "result: " + ("FAIL" if failures else "PASS")]
     lines += [f"  {failure}" for failure in failures]
     text = "\n".join(lines) + "\n"

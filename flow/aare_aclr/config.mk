@@ -75,6 +75,7 @@ export PRE_CTS_TCL  = $(FLOW_DIR)/scripts/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/aare_aclr/cts_post.tcl
 # registers of these output ports launch one tree level early, those of these inputs one late
 export CLOCK_EARLY_PORTS = irq_*
+export CLOCK_EARLY_BUFFER ?= BUFx12_ASAP7_75t_R
 export CLOCK_LATE_PORTS = ddc*
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_R

@@ -1,10 +1,11 @@
 source $::env(FLOW_DIR)/aare_aclr/clock_branches.tcl
 
-# The interrupt registers stand at the spine, 230 um from their pins on the west edge, and the
-# tree clocks them with the top's registers, about 110 ps after the partitions' registers that
-# the output budget counts from. Hung on the net above their leaf buffer, they launch one tree
-# level earlier.
-set early 0
+# The interrupt registers stand at the spine, 230 um from their pins on the west edge, and
+# across the hierarchy their output budget counts from a mean arrival that the partitions'
+# registers, clocked earlier than the top's, pull forward. They are hung on the net above their
+# leaf buffer behind a buffer of their own, so that they launch earlier while staying within
+# the port registers' 5% of the period from the top's mean arrival.
+set early {}
 foreach port [get_ports $::env(CLOCK_EARLY_PORTS)] {
   set net [[ord::get_db_block] findNet [get_full_name $port]]
   foreach inst [pin_register_of $net 0] {
@@ -19,10 +20,14 @@ foreach port [get_ports $::env(CLOCK_EARLY_PORTS)] {
     }
     $clock disconnect
     $clock connect [[[$leaf getInst] findITerm A] getNet]
-    incr early
+    lappend early [$inst getName]
   }
 }
-utl::info FLW 984 "$early interrupt registers moved one tree level up."
+if { [llength $early] > 0 } {
+  insert_buffer -buffer_cell $::env(CLOCK_EARLY_BUFFER) -load_pins [lmap name $early { get_pins "$name/CLK" }] \
+    -buffer_name clkbuf_early -net_name clknet_early
+}
+utl::info FLW 984 "[llength $early] interrupt registers moved one tree level up, behind a $::env(CLOCK_EARLY_BUFFER)."
 
 # The DDC input registers stand at the south end of the spine, where the tree reaches them
 # about 110 ps before the mean arrival that their input budget counts from, and repair padded
