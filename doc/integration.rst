@@ -100,11 +100,15 @@ Power grid
 ----------
 
 VDD and VSS bumps stand on a 50 um checkerboard, each fed to the grid at
-every crossing of its own net's M8 and M9 straps under a 25 um pad. M8 and
-M9 carry 2 um straps in eight VDD and VSS pairs to a bump pitch, and M7
-straps of 0.544 um at 1.28 um reach the partitions' M6 supply pins, which
-stand at 2.7 um. The static drop budget is 2.4% at full load: 1.8% from the
-bumps to the partition pins and 0.6% inside the partition. The grid
+every crossing of its own net's M8 and M9 straps under a 25 um pad. The
+bump columns are centred on the span of the partitions and the rows on the
+die. M8 and M9 carry 2 um straps in eight VDD and VSS pairs to a bump pitch,
+and M7 straps of 0.544 um at 1.28 um reach the partitions' M6 supply pins,
+which stand at 2.7 um. Each M6 supply strap of the partition is cut into 16
+pins of about 13.4 um. An IR analysis that draws a block's current from the
+centre of each pin shape then spreads a partition's load over its area, as
+its cells draw it. The static drop budget is 2.4% at full load: 1.8% from
+the bumps to the partition pins and 0.6% inside the partition. The grid
 description of each level (layers, widths, pitches and supply pins) is
 written with the hand-off views.
 

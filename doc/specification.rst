@@ -337,16 +337,23 @@ Power grid
 ----------
 
 VDD and VSS bumps stand on a 50 um pitch in a checkerboard, each taken as a
-25 um square pad. M9 straps run north-south and M8 straps east-west, both
-2 um wide in eight VDD and VSS pairs to a bump pitch (6.25 um), with a pair
-centred under each bump column and row. Over the partitions, M7 straps of
-0.544 um at 1.28 um connect M8 to the partitions' M6 pins; in the channels
-and the spine M7 stays at 10.8 um, so that the top's signals keep M7 there.
-A partition has M1 and M2 rails, M5 straps of 0.12 um at 1.5 um, and M6
-straps of 0.288 um at 2.7 um as its supply pins. Each partition macro has
-wide M5 straps of its own (0.312 um) over its M4 supply pins, a VDD and a VSS
-strap on either side of its centre. Partitions route signals on M1 to M6,
-and the top on M1 to M7.
+25 um square pad. The columns are centred on the span of the four
+partitions, 6.7 um east of the die's centre, so that the east and west
+partitions see the same pattern, and the rows are centred on the die. M9
+straps run north-south and M8 straps east-west, both 2 um wide in eight VDD
+and VSS pairs to a bump pitch (6.25 um), with a pair centred under each bump
+column and row. Over the partitions, M7 straps of 0.544 um at 1.28 um
+connect M8 to the partitions' M6 pins; in the channels and the spine M7
+stays at 10.8 um, so that the top's signals keep M7 there. The via arrays
+take up to 4 x 8 cuts from M6 to M7, 8 x 8 from M7 to M8 and 10 x 10 from
+M8 to M9. A partition has M1 and M2 rails, M5 straps of 0.12 um at 1.5 um,
+and M6 straps of 0.288 um at 2.7 um as its supply pins. Each M6 strap is cut
+into 16 pins of about 13.4 um, with gaps of 0.24 um between M5 straps, so
+that the partition's load is drawn over its whole area in the analysis of
+the top. Each partition macro has wide M5 straps of its own (0.312 um) over
+its M4 supply pins, a VDD and a VSS strap on either side of its centre, and
+the vias onto the M4 pins have pads one cut row (24 nm) tall. Partitions
+route signals on M1 to M6, and the top on M1 to M7.
 
 Static IR drop is at most 3% per rail at 1.25 times full load, which is 2.4%
 at the full-load workload. The top takes 1.8% from the bumps to the partition

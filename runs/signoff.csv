@@ -23,15 +23,15 @@ aclr_path,bench_idle_from_ns,175
 aclr_path,bench_idle_to_ns,2952
 aclr_path,bench_power_from_ns,7436
 aclr_path,bench_power_to_ns,10213
-aclr_path,cell_area_um2,14937.4
+aclr_path,cell_area_um2,15076.3
 aclr_path,core_area_um2,35781.4
 aclr_path,die_area_um2,36610
 aclr_path,excepted_endpoints,0
 aclr_path,exceptions,4
-aclr_path,hold_slack_ns,0.010695
+aclr_path,hold_slack_ns,0.006835
 aclr_path,period_ns,0.678
-aclr_path,power_mw,180.171
-aclr_path,setup_slack_ns,0.014349
+aclr_path,power_mw,181.154
+aclr_path,setup_slack_ns,0.019528
 aclr_path,synth_cells,82064
 aclr_path,timed_endpoints,114338
-aclr_path,wire_length_um,619905
+aclr_path,wire_length_um,617655
