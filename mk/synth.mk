@@ -108,10 +108,11 @@ CI_MODES := func mbist shift
 CI_CORNERS := slow fast
 CI_FLOW_FILES := mk/flow.mk $(wildcard flow/*.mk flow/*/*.mk flow/*/*.tcl)
 
-# the layout runs on constraints with scan_en and test_mode free, and the top on the views of
-# the routed partition
+# The layout runs on constraints with scan_en and test_mode free, and the top on the views of
+# the finished partition, as make signoff builds it, so that the routed top is the one that
+# sign-off judges.
 CI_FLOW_VARS := PNR_PATH_SDC=constraints/aclr_path/flow.sdc PNR_TOP_SDC=constraints/aare_aclr/flow.sdc \
-	PATH_ABSTRACT_STAGE=5_route
+	PATH_ABSTRACT_STAGE=6_final
 
 aclr_path_FILES = $(PATH_FILES)
 aclr_path_LIBS = $(PATH_LIBS)
@@ -129,7 +130,7 @@ ci_logged = start=$$(date +%s); { $(2); } >$(3) 2>&1; status=$$?; \
 
 $(CI_DIR)/aclr_path/layout.done: $(PATH_NETLIST) $(wildcard constraints/aclr_path/*.sdc) $(CI_FLOW_FILES)
 	@mkdir -p $(@D)
-	@$(call ci_logged,route-path,$(MAKE) --no-print-directory route-path $(CI_FLOW_VARS),$(@D)/route.log)
+	@$(call ci_logged,final-path,$(MAKE) --no-print-directory final-path $(CI_FLOW_VARS),$(@D)/route.log)
 	@$(call ci_logged,abstract-path,$(MAKE) --no-print-directory abstract-path $(CI_FLOW_VARS),$(@D)/abstract.log)
 	@touch $@
 
