@@ -155,3 +155,36 @@ reached or the figure was not taken.
      - 
      - 
      - 
+   * - `closure <09-closure.rst>`_
+     - 9eb9313
+     - aclr_path
+     - GDS, whole sign-off: PASS
+     - +19.5 (sign-off)
+     - 0
+     - +6.8 (FF, sign-off)
+     - 
+     - 0
+     - 81,943 logic
+     - 15,076 (sign-off)
+   * - `closure <09-closure.rst>`_
+     - 9eb9313
+     - aare_aclr
+     - whole sign-off stopped: port skew of the interrupt registers
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 33,331 synthesized
+     - 
+   * - `closure <09-closure.rst>`_
+     - a5e13ea
+     - aare_aclr
+     - GDS, whole sign-off: FAIL on two stale pending rows, 27 checks passed
+     - +17.6 (sign-off)
+     - 0
+     - +14.3 (FF, sign-off)
+     - 
+     - 0
+     - 33,305 logic
+     - 7,099 (sign-off)

@@ -5,18 +5,19 @@ aare_aclr,bench_idle_from_ns,175
 aare_aclr,bench_idle_to_ns,2952
 aare_aclr,bench_power_from_ns,7436
 aare_aclr,bench_power_to_ns,10213
-aare_aclr,cell_area_um2,7203.91
+aare_aclr,cell_area_um2,7098.94
 aare_aclr,core_area_um2,190741
 aare_aclr,die_area_um2,192698
 aare_aclr,excepted_endpoints,546
 aare_aclr,exceptions,10
-aare_aclr,hold_slack_ns,0.009988
+aare_aclr,hold_slack_ns,0.014349
 aare_aclr,max_delays_ns,0.678
 aare_aclr,period_ns,0.678
-aare_aclr,setup_slack_ns,0.024126
+aare_aclr,power_mw,776.18
+aare_aclr,setup_slack_ns,0.017615
 aare_aclr,synth_cells,33331
 aare_aclr,timed_endpoints,66984
-aare_aclr,wire_length_um,605775
+aare_aclr,wire_length_um,606881
 aclr_path,bench_cycles,11032
 aclr_path,bench_frame_cycles,512
 aclr_path,bench_idle_from_ns,175
