@@ -109,8 +109,11 @@ pins of about 13.4 um. An IR analysis that draws a block's current from the
 centre of each pin shape then spreads a partition's load over its area, as
 its cells draw it. The static drop budget is 2.4% at full load: 1.8% from
 the bumps to the partition pins and 0.6% inside the partition. The grid
-description of each level (layers, widths, pitches and supply pins) is
-written with the hand-off views.
+description of each level is written with the hand-off views, read from
+the layout: the bump array and its nets, every strap layer with width,
+pitch, offset and direction, the via arrays between layers, the partition's
+supply pins and the top's vias onto them in each instance, and the IR
+shares with the measured drop of each.
 
 Hand-off views
 --------------
