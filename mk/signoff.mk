@@ -30,23 +30,26 @@ signoff-own: signoff-layout
 # parts of make signoff
 # After the layout the parts run side by side at pinned thread counts, 14 in all while the
 # partition's sign-off runs. The top's sign-off reads the partition's report, so it follows
-# that run whatever it gives, and runs alone at 4 threads, since its last run took about
-# 30 GB at 3. The IR drop reads the power check's workload activity, so the two power checks
-# form one lane and the other own checks with the hand-off another. Each part's make runs
+# that run whatever it gives, and runs alone at 6 threads (its whole run at 6 threads took
+# 1 h 53 min on a5e13ea). The IR drop reads the power check's workload activity, so the two
+# power checks form one lane and the other own checks another; the hand-off comes last. Each part's make runs
 # serially, so no file is built by two jobs at once, such as the RTL bench that both power
 # windows need.
 SIGNOFF_PART_DIR ?= $(BUILD)/signoff-parts
 SIGNOFF_LAYOUT_THREADS ?= 14
 SIGNOFF_PATH_THREADS ?= 8
-SIGNOFF_TOP_THREADS ?= 4
+SIGNOFF_TOP_THREADS ?= 6
 SIGNOFF_POWER_THREADS ?= 4
 SIGNOFF_OWN_THREADS ?= 2
 SIGNOFF_POWER_CHECKS := $(filter power-ratio ir-drop,$(SIGNOFF_OWN_CHECKS))
-SIGNOFF_OTHER_CHECKS := $(filter-out power-ratio ir-drop,$(SIGNOFF_OWN_CHECKS)) handoff
-SIGNOFF_PARTS := layout aclr_path aare_aclr $(SIGNOFF_POWER_CHECKS) $(SIGNOFF_OTHER_CHECKS)
+SIGNOFF_OTHER_CHECKS := $(filter-out power-ratio ir-drop,$(SIGNOFF_OWN_CHECKS))
+SIGNOFF_PARTS := layout aclr_path aare_aclr $(SIGNOFF_POWER_CHECKS) $(SIGNOFF_OTHER_CHECKS) handoff
 
+# The final run's sign-off applies the release bars, so that one run of each level gives both
+# the whole sign-off and the release verdict, and records its figures in runs/signoff.csv.
+SIGNOFF_RUN_FLAGS ?= --release --record
 signoff_part_make = $(MAKE) --no-print-directory -j1 $(1) TOOL_THREADS=$(2)
-signoff_part_run = signoff run signoff/$(1).toml -j $(2) --out $(SIGNOFF_DIR)/$(1)
+signoff_part_run = signoff run signoff/$(1).toml -j $(2) $(SIGNOFF_RUN_FLAGS) --out $(SIGNOFF_DIR)/$(1)
 
 # Only a failed layout stops the parts that follow it. Any other part ends with exit 0, so that
 # the next in its lane still runs, and the summary judges it from its record.
@@ -66,6 +69,11 @@ $(addprefix signoff-part-,$(SIGNOFF_POWER_CHECKS)): signoff-part-%: signoff-part
 
 $(addprefix signoff-part-,$(SIGNOFF_OTHER_CHECKS)): signoff-part-%: signoff-part-layout
 	@$(call run_part,$*,$(call signoff_part_make,$*,$(SIGNOFF_OWN_THREADS)),$(SIGNOFF_PART_DIR))
+
+# the grid description in the hand-off quotes the drop that sign-off and the ir-drop check
+# measured, so the hand-off follows both
+signoff-part-handoff: signoff-part-aare_aclr $(addprefix signoff-part-,$(SIGNOFF_POWER_CHECKS))
+	@$(call run_part,handoff,$(call signoff_part_make,handoff,$(SIGNOFF_OWN_THREADS)),$(SIGNOFF_PART_DIR))
 
 # each lane in its listed order
 signoff_lane = $(if $(word 2,$(1)),$(eval signoff-part-$(word 2,$(1)): signoff-part-$(firstword $(1)))$(call \
