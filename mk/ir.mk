@@ -127,3 +127,58 @@ ir-drop-images:
 	for load in $(IR_LOADS); do \
 	  for map in $(IR_DIR)/maps/$$load/*.png; do cp $$map doc/images/ir/$${load}_$$(basename $$map); done; \
 	done
+
+# Sign-off's own drops of both levels added per instance: the top's row for each instance plus
+# the partition's worst, at sign-off's load and at IR_LOAD_SCALE times it
+IR_SIGNOFF_DIR ?= $(SIGNOFF_DIR)
+IR_SIGNOFF_OUT ?= $(BUILD)/ir-signoff
+IR_SIGNOFF_BAD = $(IR_SIGNOFF_OUT)/bad
+IR_SIGNOFF_LEVELS = aare_aclr aclr_path
+
+ir_signoff = OPENBLAS_NUM_THREADS=1 OMP_NUM_THREADS=1 python3 scripts/ir_signoff_maps.py \
+  --top $(1)/aare_aclr --partition $(1)/aclr_path --instances $(IR_INSTANCES) --supply $(IR_SUPPLY) \
+  --load-scale $(IR_LOAD_SCALE) --top-share $(IR_TOP_SHARE) --path-share $(IR_PATH_SHARE) \
+  --commit $(shell git rev-parse --short HEAD) --out $(2)
+
+.PHONY: ir-signoff ir-signoff-bad ir-signoff-images
+ir-signoff:
+	rm -rf $(IR_SIGNOFF_OUT)/maps $(IR_SIGNOFF_OUT)/summary.txt
+	$(call ir_signoff,$(IR_SIGNOFF_DIR),$(IR_SIGNOFF_OUT)) --limit $(IR_LIMIT)
+
+# On copies of sign-off's files, a partition VSS file with one line cut short, a top without its
+# VSS file, a top report whose worst drops disagree with its voltage files and a limit below the
+# totals must each fail, and a limit of 100% must pass.
+ir-signoff-bad:
+	rm -rf $(IR_SIGNOFF_BAD)
+	for level in $(IR_SIGNOFF_LEVELS); do \
+	  mkdir -p $(IR_SIGNOFF_BAD)/inputs/$$level/ir; \
+	  cp $(IR_SIGNOFF_DIR)/$$level/report.json $(IR_SIGNOFF_BAD)/inputs/$$level/; \
+	  cp $(IR_SIGNOFF_DIR)/$$level/ir/VDD.voltage.csv $(IR_SIGNOFF_DIR)/$$level/ir/VSS.voltage.csv \
+	    $(IR_SIGNOFF_BAD)/inputs/$$level/ir/; \
+	done
+	cp -r $(IR_SIGNOFF_BAD)/inputs $(IR_SIGNOFF_BAD)/garbled
+	awk 'NR == 5000 { sub(/,[^,]*$$/, "") } { print }' $(IR_SIGNOFF_BAD)/inputs/aclr_path/ir/VSS.voltage.csv \
+	  > $(IR_SIGNOFF_BAD)/garbled/aclr_path/ir/VSS.voltage.csv
+	! $(call ir_signoff,$(IR_SIGNOFF_BAD)/garbled,$(IR_SIGNOFF_BAD)/garbled.out) --limit $(IR_LIMIT) \
+	  > /dev/null 2> $(IR_SIGNOFF_BAD)/garbled.log
+	grep ":5000: unparsed line" $(IR_SIGNOFF_BAD)/garbled.log
+	cp -r $(IR_SIGNOFF_BAD)/inputs $(IR_SIGNOFF_BAD)/missing
+	rm $(IR_SIGNOFF_BAD)/missing/aare_aclr/ir/VSS.voltage.csv
+	! $(call ir_signoff,$(IR_SIGNOFF_BAD)/missing,$(IR_SIGNOFF_BAD)/missing.out) --limit $(IR_LIMIT) \
+	  > /dev/null 2> $(IR_SIGNOFF_BAD)/missing.log
+	grep "aare_aclr/ir/VSS.voltage.csv: missing" $(IR_SIGNOFF_BAD)/missing.log
+	cp -r $(IR_SIGNOFF_BAD)/inputs $(IR_SIGNOFF_BAD)/report
+	sed -E 's/"[0-9.]+ % \(at most/"0.1 % (at most/' $(IR_SIGNOFF_BAD)/inputs/aare_aclr/report.json \
+	  > $(IR_SIGNOFF_BAD)/report/aare_aclr/report.json
+	! $(call ir_signoff,$(IR_SIGNOFF_BAD)/report,$(IR_SIGNOFF_BAD)/report.out) --limit $(IR_LIMIT) \
+	  > /dev/null 2> $(IR_SIGNOFF_BAD)/report.log
+	grep "report.json reports" $(IR_SIGNOFF_BAD)/report.log
+	! $(call ir_signoff,$(IR_SIGNOFF_BAD)/inputs,$(IR_SIGNOFF_BAD)/low_limit) --limit 0.5 > /dev/null
+	grep "total .* over the limit" $(IR_SIGNOFF_BAD)/low_limit/summary.txt
+	$(call ir_signoff,$(IR_SIGNOFF_BAD)/inputs,$(IR_SIGNOFF_BAD)/high_limit) --limit 100 > /dev/null
+	tail -n 1 $(IR_SIGNOFF_BAD)/high_limit/summary.txt
+
+ir-signoff-images:
+	@test -f $(IR_SIGNOFF_OUT)/summary.txt || { echo "no sign-off IR summary in $(IR_SIGNOFF_OUT)"; exit 1; }
+	rm -rf doc/images/ir-signoff; mkdir -p doc/images/ir-signoff
+	cp $(IR_SIGNOFF_OUT)/maps/*.png doc/images/ir-signoff/
