@@ -43,7 +43,7 @@ SIGNOFF_POWER_THREADS ?= 4
 SIGNOFF_OWN_THREADS ?= 2
 SIGNOFF_POWER_CHECKS := $(filter power-ratio ir-drop,$(SIGNOFF_OWN_CHECKS))
 SIGNOFF_OTHER_CHECKS := $(filter-out power-ratio ir-drop,$(SIGNOFF_OWN_CHECKS))
-SIGNOFF_PARTS := layout aclr_path aare_aclr $(SIGNOFF_POWER_CHECKS) $(SIGNOFF_OTHER_CHECKS) handoff
+SIGNOFF_PARTS := layout aclr_path aare_aclr ir-signoff $(SIGNOFF_POWER_CHECKS) $(SIGNOFF_OTHER_CHECKS) handoff
 
 # The final run's sign-off applies the release bars, so that one run of each level gives both
 # the whole sign-off and the release verdict, and records its figures in runs/signoff.csv.
@@ -69,6 +69,10 @@ $(addprefix signoff-part-,$(SIGNOFF_POWER_CHECKS)): signoff-part-%: signoff-part
 
 $(addprefix signoff-part-,$(SIGNOFF_OTHER_CHECKS)): signoff-part-%: signoff-part-layout
 	@$(call run_part,$*,$(call signoff_part_make,$*,$(SIGNOFF_OWN_THREADS)),$(SIGNOFF_PART_DIR))
+
+# per-instance drops and maps from both sign-off runs' voltage files, and their failing inputs
+signoff-part-ir-signoff: signoff-part-aare_aclr
+	@$(call run_part,ir-signoff,$(call signoff_part_make,ir-signoff ir-signoff-bad,$(SIGNOFF_OWN_THREADS)),$(SIGNOFF_PART_DIR))
 
 # the grid description in the hand-off quotes the drop that sign-off and the ir-drop check
 # measured, so the hand-off follows both
