@@ -115,22 +115,102 @@ pitch, offset and direction, the via arrays between layers, the partition's
 supply pins and the top's vias onto them in each instance, and the IR
 shares with the measured drop of each.
 
+Power
+-----
+
+Power is given at SS, 0.63 V and 100 C, from the gate-level runs
+``workload`` (full load) and ``idle`` of the testbench on the final netlists
+with their extraction. The memory macros enter with their Liberty power,
+which the kit gives at the typical corner only.
+
+========================  ==========  ========
+mW                        full load   idle
+========================  ==========  ========
+each partition's cells    80.9        6.68
+the top's cells           12.8        9.97
+60 memory macros          311.8       7.73
+whole design              648.1       44.4
+========================  ==========  ========
+
+Idle power of the standard cells is 10.91% of their full-load power (36.68
+of 336.33 mW), against the specification's limit of 15%. Sign-off counts
+more: it adds the specification's macro draws (3 mW for a 256x128 SRAM,
+2 mW for a 256x64 SRAM and 1.5 mW for a register file) to the macros'
+Liberty power, and reads 181.2 mW for a partition (101.2 mW of it in
+macros) and 776.2 mW for the die. The grid is sized for that load.
+
+Static IR drop
+--------------
+
+Sign-off analyses each level alone at its own load. It feeds the top from
+the bump pads and sinks each partition at its supply pins with the power of
+the partition's own run, and it feeds the partition from its pins.
+
+=========  ===========  ===========  ======
+level      VDD          VSS          share
+=========  ===========  ===========  ======
+aare_aclr  3.95 mV      4.23 mV      1.8%
+           (0.63%)      (0.67%)
+aclr_path  2.00 mV      2.82 mV      0.6%
+           (0.32%)      (0.45%)
+=========  ===========  ===========  ======
+
+The drop of an instance is the top's drop at that instance plus the
+partition's own. The per-instance totals and maps of both rails are built
+from sign-off's voltage files (``make ir-signoff``) and are listed in the
+run record of the final run. The project's own analysis (``make ir-drop``)
+also takes the specification's macro draws alone, but it ties the pins of a
+partition less tightly than sign-off does, so its figures are an upper
+bound.
+
 Hand-off views
 --------------
 
-The layout's final stage writes each level's GDS, netlist, DEF, SPEF and
-SDC, and the partition's abstract step writes its LEF and its Liberty at
-the slow, typical and fast corners, each corner in a session of its own from
-constraints without port drivers. ``make signoff`` builds both levels from
-a clean checkout to these views and runs the whole sign-off on them.
+``make handoff`` collects the views of both levels from their final layouts
+into ``build/handoff``. ``make signoff`` runs it after both sign-off runs, so
+that the grid description quotes their drop.
 
-================  =========================================================
-level             views
-================  =========================================================
-aclr_path         GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC
-aare_aclr         GDS, netlist, SPEF, SDC, and the grid description
-                  (constraints, floorplan and grid scripts under flow/)
-================  =========================================================
+=======================  =====================================================
+file                     how it is made
+=======================  =====================================================
+LEVEL.gds                the layout's final stage. The top's GDS holds the
+                         partition's layout as one cell placed four times. The
+                         memory macros are cells without a drawing, because
+                         the kit's memories have only an abstract.
+LEVEL.v                  the routed netlist, with fill and tap cells
+LEVEL.spef               the final extraction. The kit has one set of
+                         extraction rules, so the one SPEF serves every corner.
+sdc/MODE.sdc             the constraints of each mode (func, mbist, shift), read
+                         behind the built tree and written out whole, so that
+                         they stand without the files that they source
+grid.txt                 the grid description: bumps, straps, via arrays,
+                         supply pins and the IR shares with the measured drop
+bumps.toml               the top's bump array with the net of each bump
+aclr_path.lef            the partition's abstract, from its final layout
+aclr_path_CORNER.lib     the partition's timing views at slow, typical and fast,
+                         each written in a session with only that corner's
+                         libraries loaded, from the final extraction with the
+                         clock propagated and without port drivers, so that the
+                         clock arcs carry the partition's insertion delay
+=======================  =====================================================
 
-A target that collects these views into one hand-off folder is not written
-yet.
+The top's sign-off and the flat timing read the same partition views as the
+hand-off: sign-off reads the three Liberty views and the LEF of the final
+partition, and the flat timing reads both netlists with their extraction.
+
+Estimates
+---------
+
+Some figures rest on views rather than on the whole design:
+
+- Memory timing uses the kit's typical view with a derate of 10% at every
+  corner, twice the derate of the standard cells.
+- Memory power is the typical Liberty power plus the specification's macro
+  draws, at every corner.
+- The top's own sign-off times each partition by its Liberty view and sinks
+  its current at its supply pins. Flat timing across the hierarchy reads the
+  partition's netlist and extraction instead. On the final layouts it read
+  setup at SS +16.2 ps and hold at FF +14.4 ps, where the top alone read
+  +17.6 ps and +14.3 ps.
+- The IR drop of an instance adds two analyses, each with ideal sources at
+  the boundary between the levels.

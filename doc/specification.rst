@@ -262,6 +262,27 @@ gate is forced open while the partition is in reset. The top gates its
 coefficient store, mask check, margin log and memory test the same way.
 Between measurements only the register path runs.
 
+Clock distribution
+------------------
+
+In a partition, ``clk`` enters at the interface corner and a buffer tree
+reaches every register and macro clock pin. Sign-off reads an insertion
+delay of 385 ps at SS and a skew of 31.0 ps. At the top, ``clk`` enters on
+the west edge and runs as a trunk along the channel between the partition
+rows to the die centre, where four equal branches reach the partitions'
+clock pins. The top's own registers and macros hang on the same trunk, and
+the tree is balanced against the partitions' insertion delay, which their
+timing views carry in their clock arcs.
+
+Two groups of port registers are moved off the balanced tree. The interrupt
+registers launch one tree level early, behind a buffer of their own, because
+they stand 230 um from their pins and their output budget counts from a mean
+arrival that the partitions' registers pull forward. The DDC input registers
+take one tree level more, because the tree reaches the south end of the
+spine about 110 ps before the mean arrival and their inputs would otherwise
+need hold padding that breaks setup. Both groups stay within 33.9 ps (5% of
+the period) of the mean arrival, as sign-off's port-skew limit requires.
+
 Resets
 ------
 
