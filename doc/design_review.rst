@@ -92,7 +92,9 @@ Plan review
        0.63 V, because a fixed macro power draws more current there.
      - medium
      - Power and drop are analysed at SS at both levels.
-     - sign-off power and drop at both levels, the per-instance drop script
+     - sign-off power and drop at both levels, and the per-instance totals
+       at 1.25 times full load built from both levels' sign-off voltage
+       files (``make ir-signoff``)
    * - R10
      - The partition's cell ceiling lies above what sign-off fits per level
        on this machine.

@@ -46,8 +46,9 @@ SIGNOFF_OTHER_CHECKS := $(filter-out power-ratio ir-drop,$(SIGNOFF_OWN_CHECKS))
 SIGNOFF_PARTS := layout aclr_path aare_aclr ir-signoff $(SIGNOFF_POWER_CHECKS) $(SIGNOFF_OTHER_CHECKS) handoff
 
 # The final run's sign-off applies the release bars, so that one run of each level gives both
-# the whole sign-off and the release verdict, and records its figures in runs/signoff.csv.
-SIGNOFF_RUN_FLAGS ?= --release --record
+# the whole sign-off and the release verdict. A release run compares its figures with
+# runs/signoff.csv and can't rewrite it.
+SIGNOFF_RUN_FLAGS ?= --release
 signoff_part_make = $(MAKE) --no-print-directory -j1 $(1) TOOL_THREADS=$(2)
 signoff_part_run = signoff run signoff/$(1).toml -j $(2) $(SIGNOFF_RUN_FLAGS) --out $(SIGNOFF_DIR)/$(1)
 
