@@ -7,7 +7,7 @@ SIGNOFF_DIR ?= $(BUILD)/signoff
 SIGNOFF_THREADS ?= 4
 SIGNOFF_FLOW_VARS := PNR_PATH_SDC=constraints/aclr_path/flow.sdc PNR_TOP_SDC=constraints/aare_aclr/flow.sdc \
 	PATH_ABSTRACT_STAGE=6_final
-SIGNOFF_OWN_CHECKS ?= hier-checks scan-sim power-ratio ir-drop bench-four-state
+SIGNOFF_OWN_CHECKS ?= check-layout hier-checks scan-sim power-ratio ir-drop bench-four-state
 
 .PHONY: signoff signoff-layout signoff-path signoff-top signoff-own
 signoff-layout: synth
