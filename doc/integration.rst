@@ -4,8 +4,8 @@ Aare-ACLR integration notes
 These notes give what chip integration needs beyond the ports and registers
 of the interface document (Aare-ACLR interface): the outline and pins, the
 clocks and resets as seen from outside, the power grid and the hand-off
-views. Figures that come from a layout name the run that made them in the
-run records.
+views. Figures that come from a layout are those of the final run, ``make
+signoff`` on commit 8df74b5, whose record is in the run records.
 
 Floorplan
 ---------
@@ -157,8 +157,25 @@ aclr_path  2.00 mV      2.82 mV      0.6%
 
 The drop of an instance is the top's drop at that instance plus the
 partition's own. The per-instance totals and maps of both rails are built
-from sign-off's voltage files (``make ir-signoff``) and are listed in the
-run record of the final run. The project's own analysis (``make ir-drop``)
+from the two runs' voltage files (``make ir-signoff``, maps in
+``doc/images/ir-signoff``). The limit is 3% per rail at 1.25 times full load.
+
+========  ====  ==========  ================  ================
+instance  rail  top (mV)    total (mV, %)     at 1.25x (mV, %)
+========  ====  ==========  ================  ================
+u_path0   VDD   1.30        3.30  0.52%       4.13  0.66%
+u_path0   VSS   1.41        4.24  0.67%       5.29  0.84%
+u_path1   VDD   1.30        3.31  0.52%       4.13  0.66%
+u_path1   VSS   1.40        4.22  0.67%       5.28  0.84%
+u_path2   VDD   1.30        3.30  0.52%       4.13  0.65%
+u_path2   VSS   1.33        4.16  0.66%       5.20  0.83%
+u_path3   VDD   1.29        3.29  0.52%       4.12  0.65%
+u_path3   VSS   1.35        4.17  0.66%       5.22  0.83%
+========  ====  ==========  ================  ================
+
+The top's analysis joins all supply pins of an instance to one node, so its
+figure is close to the mean pin voltage. The sum is therefore slightly
+optimistic where the partition's own grid does not even out its pins. The project's own analysis (``make ir-drop``)
 also takes the specification's macro draws alone, but it ties the pins of a
 partition less tightly than sign-off does, so its figures are an upper
 bound.

@@ -247,7 +247,9 @@ meant to close. Both checks found nothing to fail under them, and sign-off
 fails a row that covers nothing. The rows were removed during the run, so a
 rerun of the top on the same layout is the next step; every other check
 passed. Run alone afterwards on the same layout without the rows
-(``--only ir``), the IR check passes, 2 of 2 items. The replica of sign-off's IR analysis had read 3.93 and 4.20 mV on
+(``--only ir``), the IR check passes, 2 of 2 items. The rerun is the final run
+(runs/10-final-run.rst), in which the top passed its whole sign-off with
+the release bars on the same layout. The replica of sign-off's IR analysis had read 3.93 and 4.20 mV on
 this grid, within 1% of the run.
 
 The deck also marks 216 M4 pads of 40 nm width (M4.W.5, 44 nm) in the

@@ -188,3 +188,25 @@ reached or the figure was not taken.
      - 0
      - 33,305 logic
      - 7,099 (sign-off)
+   * - `final run <10-final-run.rst>`_
+     - 8df74b5
+     - aclr_path
+     - GDS, whole sign-off with the release bars: PASS
+     - +19.5 (sign-off)
+     - 0
+     - +6.8 (FF, sign-off)
+     - 201 congested edges, 0 after detailed routing
+     - 0
+     - 81,943 logic
+     - 15,076 (sign-off)
+   * - `final run <10-final-run.rst>`_
+     - 8df74b5
+     - aare_aclr
+     - GDS, whole sign-off with the release bars: PASS
+     - +17.6 (sign-off)
+     - 0
+     - +14.3 (FF, sign-off)
+     - 50 congested edges, 0 after detailed routing
+     - 0
+     - 33,305 logic
+     - 7,099 (sign-off)
