@@ -219,8 +219,8 @@ The grid description of the top quotes both sign-off runs' drops and the
 What was not run
 ----------------
 
-- ``signoff run`` found no ``../shared/lock`` beside the clean clone, so
-  its lock check was not applicable in both runs. ``signoff lock`` in the
+- ``signoff run`` found no locked limits beside the clean clone to compare
+  with, so its lock check was not applicable in both runs. ``signoff lock`` in the
   project's own checkout at the release commit gave LOCK PASS.
 - The failing-input copies of the own checks (``bench-bad``,
   ``four-state-bad``, ``power-bad``, ``ir-drop-bad``) are not part of
