@@ -78,7 +78,7 @@ module aare_top_tb;
     next_index = ddc_on ? next_index + 32'd1 : 32'd0;
   end
 
-  // ---------------------------------------------------------------- helpers
+  // helpers
 
   task automatic fail(input string what);
     $display("FAIL %0t %s", $time, what);
@@ -192,7 +192,7 @@ module aare_top_tb;
            + u_dut.u_path1.run_before_mark + u_dut.u_path2.run_before_mark + u_dut.u_path3.run_before_mark;
   endfunction
 
-  // ---------------------------------------------------------------- tests
+  // tests
 
   task automatic test_registers();
     logic [31:0] data;
@@ -506,7 +506,7 @@ module aare_top_tb;
     write_reg(16'h0002, 32'h1A0);
   endtask
 
-  // ---------------------------------------------------------------- resets
+  // resets
 
   // a write whose transfer is cut by a reset is served once after the resets have ended; the hub may
   // still take the old transfer while the reset crosses into the core, so accepts are counted from
