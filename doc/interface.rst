@@ -78,6 +78,7 @@ address           name             access  fields
 0x0020            COEF_FILL        W       15:0 value, 18:16 tap t, 19 all taps: the value is written into tap t (or every tap) of every branch
 0x0021            MASK_FILL_LIMIT  RW      31:0 limit for MASK_FILL; reset 0
 0x0022            MASK_FILL        W       3:0 segment, 4 enable: every mask entry gets MASK_FILL_LIMIT with this segment and enable
+0x0023            REVISION         RO      15:8 major, 7:0 minor; 0x00000101 in release 1.1, 0 in release 1.0 (unlisted there)
 0x2000+n          COEF_n           RW      15:0 prototype coefficient h[n], n = 0 to 5119
 0x4000+2e         MASK_LIMIT_e     RW      31:0 limit L of mask entry e = 0 to 511
 0x4001+2e         MASK_SEG_e       RW      3:0 segment, 4 enable
@@ -85,6 +86,11 @@ address           name             access  fields
 0x8000+0x1000p+a  PATH_p_a         RW      partition p register a (p = 0 to 3, a below 0x1000)
 0xC000+a          ALL_PATHS_a      W       register a written in all four partitions; reads as partition 0
 ================  ===============  ======  ======================================================================================================================================================================
+
+``ID`` reads the same in every build, so it does not tell builds apart.
+``REVISION`` does, with one read, and like ``ID`` it can be read at any time.
+Bits 31:16 read 0. Each of bits 15:0 is driven by a tie cell of its own, so
+the value can be changed by a metal-only ECO.
 
 ``STATUS.BIST_BUSY`` is set while the top's or any partition's memory test
 runs, and ``BIST_DONE`` and ``BIST_FAIL`` cover all levels (the partitions'
