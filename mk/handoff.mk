@@ -11,7 +11,9 @@ GRID_SETTINGS = GRID_SUPPLY=$(IR_SUPPLY) GRID_LIMIT=$(IR_LIMIT) GRID_LOAD_SCALE=
   GRID_SIGNOFF_TOP=$(SIGNOFF_DIR)/aare_aclr/report.json GRID_SIGNOFF_PARTITION=$(SIGNOFF_DIR)/aclr_path/report.json \
   GRID_IR_SUMMARY=$(IR_DIR)/summary.txt
 
-handoff_level = set -e; results=$(call pnr_results,$(1)); out=$(HANDOFF_DIR)/$(1); \
+# $(1) level, $(2) libraries, $(3) more grid settings, $(4) results folder and $(5) hand-off
+# folder where they differ from the level's own
+handoff_level = set -e; results=$(or $(4),$(call pnr_results,$(1))); out=$(or $(5),$(HANDOFF_DIR)/$(1)); \
   rm -rf $$out; mkdir -p $$out/sdc; \
   cp $$results/6_final.gds $$out/$(1).gds; \
   cp $$results/6_final.v $$out/$(1).v; \

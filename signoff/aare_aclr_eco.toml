@@ -1,0 +1,34 @@
+# release 1.1: the top after the REVISION ECO on its 1.0 routed database, judged against the
+# patched RTL and its synthesis, and against the 1.0 layout for what the ECO must leave alone
+include = ["signoff/aare_aclr.limits.toml", "signoff/aare_aclr.bumps.toml", "signoff/aare_aclr.coverage.toml",
+  "signoff/aare_aclr.common.toml"]
+design = "build/eco/design.json"
+
+[files]
+synth = "build/eco/synth/aare_aclr/aare_aclr.v"
+def = "build/eco/pnr/aare_aclr/results/asap7/aare_aclr/base/6_final.def"
+gds = "build/eco/pnr/aare_aclr/results/asap7/aare_aclr/base/6_final.gds"
+
+[frozen]
+start = "build/pnr/aare_aclr/results/asap7/aare_aclr/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["_38552_", "_38570_"]
+reason = "the read mux of bits 10 and 11 ends in an inverter (_38552_, _38570_) that only their register reads; each gives way to the OAI22 select that takes its input"
+
+# the ECO's plan (eco_plan.txt beside the ECO layout): 64 cells, 2 inverters out, 74 nets
+# rewired and 71 more whose metal lies over a new cell's pin; fillers are not counted
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 64
+
+[[goal]]
+figure = "cells_removed"
+max = 2
+
+[[goal]]
+figure = "nets_rerouted"
+max = 145
