@@ -175,20 +175,24 @@ images:
 	done
 
 # the floorplan and scan targets held on each level's floorplan and placed design
+# $(4) floorplan database, $(5) placed database, $(6) folder of the logs
 pnr_check = failed=0; for stage in floorplan place; do \
-    odb=$(call pnr_results,$(1))/2_floorplan.odb; [ $$stage = place ] && odb=$(call pnr_results,$(1))/3_place.odb; \
+    odb=$(4); [ $$stage = place ] && odb=$(5); \
     CHECK_LEVEL=$(1) CHECK_STAGE=$$stage CHECK_ODB=$$odb CHECK_LIMITS=signoff/$(1).limits.toml \
     SCAN_CHAINS=$(2) SCAN_CHAIN_BASE=$(3) \
-      $(PNR_SCRIPT) scripts/check_layout.tcl > $(PNR_BUILD)/$(1)/check_$$stage.log 2>&1 || failed=1; \
-    grep -h "^pass\|^FAIL\|passed, " $(PNR_BUILD)/$(1)/check_$$stage.log; \
+      $(PNR_SCRIPT) scripts/check_layout.tcl > $(6)/check_$$stage.log 2>&1 || failed=1; \
+    grep -h "^pass\|^FAIL\|passed, " $(6)/check_$$stage.log; \
   done; exit $$failed
+CHECK_TOP_FLOORPLAN_ODB ?= $(call pnr_results,aare_aclr)/2_floorplan.odb
+CHECK_TOP_PLACE_ODB ?= $(call pnr_results,aare_aclr)/3_place.odb
+CHECK_TOP_DIR ?= $(PNR_BUILD)/aare_aclr
 
 .PHONY: check-layout check-layout-path check-layout-top
 check-layout: check-layout-path check-layout-top
 check-layout-path:
-	@$(call pnr_check,aclr_path,$(PATH_SCAN_CHAINS),0)
+	@$(call pnr_check,aclr_path,$(PATH_SCAN_CHAINS),0,$(call pnr_results,aclr_path)/2_floorplan.odb,$(call pnr_results,aclr_path)/3_place.odb,$(PNR_BUILD)/aclr_path)
 check-layout-top:
-	@$(call pnr_check,aare_aclr,$(TOP_SCAN_CHAINS),$(TOP_SCAN_BASE))
+	@$(call pnr_check,aare_aclr,$(TOP_SCAN_CHAINS),$(TOP_SCAN_BASE),$(CHECK_TOP_FLOORPLAN_ODB),$(CHECK_TOP_PLACE_ODB),$(CHECK_TOP_DIR))
 
 # the bumps as signoff's power sources, from the top's grid
 .PHONY: bumps

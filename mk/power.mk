@@ -23,6 +23,7 @@ POWER_WINDOWS := workload idle
 
 # This file is read ahead of sim.mk and synth.mk, so prerequisites name files, not their lists.
 POWER_BENCH_FILES := $(wildcard tb/*.sv tb/*.svh)
+POWER_RTL_FILES := $(wildcard rtl/*.sv)
 
 .PHONY: power-ratio power-windows power-sim-build power-sim power-analysis power-bad
 
@@ -50,7 +51,7 @@ $(POWER_CELLS): scripts/power_cells.py
 
 # measurement windows from the RTL bench
 # The gate runs must print the same windows, which power-sim checks.
-$(POWER_BUILD)/windows/%.txt: $(wildcard rtl/*.sv) $(POWER_MACRO_MODELS) $(POWER_BENCH_FILES)
+$(POWER_BUILD)/windows/%.txt: $(POWER_RTL_FILES) $(POWER_MACRO_MODELS) $(POWER_BENCH_FILES)
 	@mkdir -p $(@D)
 	@$(MAKE) --no-print-directory bench-build TB_BUILD=$(POWER_BUILD)/rtl TB_THREADS=$(POWER_THREADS)
 	@$(POWER_BUILD)/rtl/obj/tb +test=$* +cases=$(POWER_CASES) +period_ns=$(POWER_PERIOD_NS) > $(@D)/$*.log 2>&1; \
@@ -72,7 +73,7 @@ $(POWER_SIM_BINARY): $(POWER_CELLS) $(POWER_MACRO_MODELS) $(POWER_COPY) \
 	@/usr/bin/time -v -o $(POWER_BUILD)/gate/build.time \
 		verilator --cc --exe --build --timing --timescale 1ns/1ps --trace-saif --trace-underscore \
 		--x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style \
-		--output-groups $(POWER_THREADS) -j $(POWER_THREADS) --threads 1 -Itb --top-module tb_aare_aclr -Mdir $(POWER_BUILD)/gate/obj \
+		--output-groups $(POWER_THREADS) -j $(POWER_THREADS) --threads 1 -I$(TB_INCLUDE_DIR) --top-module tb_aare_aclr -Mdir $(POWER_BUILD)/gate/obj \
 		$(POWER_CELLS) $(POWER_MACRO_MODELS) $(POWER_BUILD)/layout/aclr_path.v $(POWER_BUILD)/layout/aare_aclr.v \
 		$(TB_SOURCES) tb/gate/power_scan_hold.sv $(CURDIR)/tb/gate/power_main.cpp \
 		> $(POWER_BUILD)/gate/build.log 2>&1 || { tail -40 $(POWER_BUILD)/gate/build.log; exit 1; }

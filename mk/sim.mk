@@ -14,6 +14,7 @@ TB_RTL ?= rtl/aclr_pkg.sv \
 # must not reach inside the design
 TB_SOURCES ?= tb/aclr_reg_port.sv tb/tb_aare_aclr.sv tb/tb_aare_aclr_invariants.sv
 TB_INCLUDES := tb/tb_aare_aclr_tests.svh
+TB_INCLUDE_DIR ?= tb
 
 # one word a run, plusargs joined by commas
 TB_RUNS ?= test=workload test=idle test=channels test=alarm \
@@ -31,7 +32,7 @@ TB_BINARY := $(TB_BUILD)/obj/tb
 $(TB_BINARY): $(TB_RTL) $(TB_SOURCES) $(TB_INCLUDES)
 	@mkdir -p $(TB_BUILD)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --output-groups $(TB_THREADS) \
-		-j $(TB_THREADS) --threads 1 -Itb --top-module tb_aare_aclr \
+		-j $(TB_THREADS) --threads 1 -I$(TB_INCLUDE_DIR) --top-module tb_aare_aclr \
 		-Mdir $(TB_BUILD)/obj -o tb $(TB_RTL) $(TB_SOURCES) > $(TB_BUILD)/build.log 2>&1 \
 		|| { tail -40 $(TB_BUILD)/build.log; exit 1; }
 
@@ -76,7 +77,7 @@ bench-bad: $(TB_BINARY)
 # the bench fails it when a control output is unknown once the resets have been released
 bench-four-state:
 	@mkdir -p $(TB_BUILD)/four_state
-	cd $(TB_BUILD)/four_state && $(SIM_RUN) --timescale 1ns/1ps -I$(CURDIR)/tb --top-module tb_aare_aclr \
+	cd $(TB_BUILD)/four_state && $(SIM_RUN) --timescale 1ns/1ps -I$(abspath $(TB_INCLUDE_DIR)) --top-module tb_aare_aclr \
 		$(addprefix $(CURDIR)/,$(TB_RTL) $(TB_SOURCES)) +cases=$(CURDIR)/tests/cases \
 		$$(echo "+$(FOUR_STATE_RUN)" | sed 's/,/ +/g') +period_ns=$(TB_PERIOD_NS) > run.log 2>&1; \
 	status=$$?; cd $(CURDIR); \
