@@ -1,7 +1,7 @@
-# the whole sign-off of both levels from a clean checkout, outside CI: the layout of both
-# levels, the sign-off of the partition and then of the top, which is built and judged on the
-# partition's views and report, the project's own checks on the final layouts and the hand-off
-# views
+# the whole sign-off of both levels and of release 1.1 from a clean checkout, outside CI: the
+# layout of both levels and the ECO on the top, the sign-off of the partition and then of both
+# tops, which are built and judged on the partition's views and report, the project's own
+# checks on the final layouts and the hand-off views of 1.0 and 1.1
 
 SIGNOFF_DIR ?= $(BUILD)/signoff
 SIGNOFF_THREADS ?= 4
@@ -13,6 +13,8 @@ SIGNOFF_OWN_CHECKS ?= check-layout hier-checks scan-sim power-ratio ir-drop benc
 signoff-layout: synth
 	$(MAKE) --no-print-directory final-path abstract-path $(SIGNOFF_FLOW_VARS)
 	$(MAKE) --no-print-directory final-top $(SIGNOFF_FLOW_VARS)
+	$(MAKE) --no-print-directory eco-synth
+	$(MAKE) --no-print-directory eco-layout eco-report $(SIGNOFF_FLOW_VARS)
 
 signoff-path: signoff-layout
 	signoff run signoff/aclr_path.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_DIR)/aclr_path
@@ -29,21 +31,25 @@ signoff-own: signoff-layout
 
 # parts of make signoff
 # After the layout the parts run side by side at pinned thread counts, 14 in all while the
-# partition's sign-off runs. The top's sign-off reads the partition's report, so it follows
-# that run whatever it gives, and runs alone at 6 threads (its whole run at 6 threads took
-# 1 h 53 min on a5e13ea). The IR drop reads the power check's workload activity, so the two
-# power checks form one lane and the other own checks another; the hand-off comes last. Each part's make runs
-# serially, so no file is built by two jobs at once, such as the RTL bench that both power
-# windows need.
+# partition's sign-off runs. Both tops' sign-offs read the partition's report, so they follow
+# that run whatever it gives, and run side by side at 4 threads each: one top at 6 threads took
+# 1 h 49 min and up to 25 GB in its first hour, so two at 6 would not fit the machine's 47 GB.
+# The IR drop reads the power check's workload activity, so the power checks of 1.0 and then of
+# the ECO form one lane and the other own checks another; the hand-off comes last. Each part's
+# make runs serially, so no file is built by two jobs at once, such as the RTL bench that both
+# power windows need.
 SIGNOFF_PART_DIR ?= $(BUILD)/signoff-parts
 SIGNOFF_LAYOUT_THREADS ?= 14
-SIGNOFF_PATH_THREADS ?= 8
-SIGNOFF_TOP_THREADS ?= 6
-SIGNOFF_POWER_THREADS ?= 4
+SIGNOFF_PATH_THREADS ?= 9
+SIGNOFF_TOP_THREADS ?= 4
+SIGNOFF_POWER_THREADS ?= 3
 SIGNOFF_OWN_THREADS ?= 2
-SIGNOFF_POWER_CHECKS := $(filter power-ratio ir-drop,$(SIGNOFF_OWN_CHECKS))
-SIGNOFF_OTHER_CHECKS := $(filter-out power-ratio ir-drop,$(SIGNOFF_OWN_CHECKS))
-SIGNOFF_PARTS := layout aclr_path aare_aclr ir-signoff $(SIGNOFF_POWER_CHECKS) $(SIGNOFF_OTHER_CHECKS) handoff
+SIGNOFF_POWER_CHECKS := $(filter power-ratio ir-drop,$(SIGNOFF_OWN_CHECKS)) \
+	$(addprefix eco-,$(filter power-ratio ir-drop,$(SIGNOFF_OWN_CHECKS)))
+SIGNOFF_OTHER_CHECKS := $(filter-out power-ratio ir-drop,$(SIGNOFF_OWN_CHECKS)) \
+	$(addprefix eco-,$(filter-out power-ratio ir-drop,$(SIGNOFF_OWN_CHECKS))) eco-equiv
+SIGNOFF_PARTS := layout aclr_path aare_aclr aare_aclr_eco ir-signoff eco-ir-signoff $(SIGNOFF_POWER_CHECKS) \
+	$(SIGNOFF_OTHER_CHECKS) handoff
 
 # The final run's sign-off applies the release bars, so that one run of each level gives both
 # the whole sign-off and the release verdict. A release run compares its figures with
@@ -65,6 +71,10 @@ signoff-part-aclr_path: signoff-part-layout
 signoff-part-aare_aclr: signoff-part-aclr_path
 	@$(call run_part,aare_aclr,$(call signoff_part_run,aare_aclr,$(SIGNOFF_TOP_THREADS)),$(SIGNOFF_PART_DIR))
 
+# the ECO'd top beside 1.0's, on the same partition report
+signoff-part-aare_aclr_eco: signoff-part-aclr_path
+	@$(call run_part,aare_aclr_eco,$(call signoff_part_run,aare_aclr_eco,$(SIGNOFF_TOP_THREADS)),$(SIGNOFF_PART_DIR))
+
 $(addprefix signoff-part-,$(SIGNOFF_POWER_CHECKS)): signoff-part-%: signoff-part-layout
 	@$(call run_part,$*,$(call signoff_part_make,$*,$(SIGNOFF_POWER_THREADS)) POWER_THREADS=$(SIGNOFF_POWER_THREADS),$(SIGNOFF_PART_DIR))
 
@@ -75,10 +85,18 @@ $(addprefix signoff-part-,$(SIGNOFF_OTHER_CHECKS)): signoff-part-%: signoff-part
 signoff-part-ir-signoff: signoff-part-aare_aclr
 	@$(call run_part,ir-signoff,$(call signoff_part_make,ir-signoff ir-signoff-bad,$(SIGNOFF_OWN_THREADS)),$(SIGNOFF_PART_DIR))
 
+signoff-part-eco-ir-signoff: signoff-part-aare_aclr_eco
+	@$(call run_part,eco-ir-signoff,$(call signoff_part_make,eco-ir-signoff,$(SIGNOFF_OWN_THREADS)),$(SIGNOFF_PART_DIR))
+
+# the ECO's final netlist against the patched RTL
+.PHONY: eco-equiv
+eco-equiv:
+	$(MAKE) --no-print-directory eco-equiv-netlist ECO_NETLIST=$(ECO_RESULTS)/6_final.v
+
 # the grid description in the hand-off quotes the drop that sign-off and the ir-drop check
 # measured, so the hand-off follows both
-signoff-part-handoff: signoff-part-aare_aclr $(addprefix signoff-part-,$(SIGNOFF_POWER_CHECKS))
-	@$(call run_part,handoff,$(call signoff_part_make,handoff,$(SIGNOFF_OWN_THREADS)),$(SIGNOFF_PART_DIR))
+signoff-part-handoff: signoff-part-aare_aclr signoff-part-aare_aclr_eco $(addprefix signoff-part-,$(SIGNOFF_POWER_CHECKS))
+	@$(call run_part,handoff,$(call signoff_part_make,handoff eco-handoff,$(SIGNOFF_OWN_THREADS)),$(SIGNOFF_PART_DIR))
 
 # each lane in its listed order
 signoff_lane = $(if $(word 2,$(1)),$(eval signoff-part-$(word 2,$(1)): signoff-part-$(firstword $(1)))$(call \

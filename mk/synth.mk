@@ -271,17 +271,19 @@ part_summary = failed=""; first=""; last=""; \
 	cat $(1)/summary.txt; \
 	[ -z "$$failed" ] || { echo "$(3) parts that fail:$$failed"; exit 1; }
 
-# Three parts run side by side at thread counts that sum to 14: the design, testbench,
-# coverage and mutant checks of each level, which take the longest, and the flow from the model
-# tests and lint through synthesis, its proof and the layout of both levels with its checks.
+# Four parts run side by side at thread counts that sum to 15: the design, testbench,
+# coverage and mutant checks of each level, which take the longest, the flow from the model
+# tests and lint through synthesis, its proof, the layout of both levels with its checks and
+# release 1.1's ECO on the routed top, and the RTL bench of release 1.1's patched copy.
 # Each part's make runs serially, so its threads stay as pinned.
 CI_PART_DIR := $(CI_DIR)/parts
-CI_BENCH_THREADS ?= 6
+CI_BENCH_THREADS ?= 5
 CI_FLOW_THREADS ?= 2
-CI_PARTS := bench-aclr_path bench-aare_aclr flow
+CI_ECO_BENCH_THREADS ?= 3
+CI_PARTS := bench-aclr_path bench-aare_aclr flow bench-eco
 CI_FLOW_TARGETS := test lint synth equiv ci-layout $(addprefix ci-early-,$(CI_LEVELS)) ci-check-layout \
 	$(addprefix ci-equiv-routed-,$(CI_LEVELS)) $(addprefix ci-flow-check-,$(CI_LEVELS)) ci-flow-check-bad \
-	ci-hier-checks ci-scan-sim
+	ci-hier-checks ci-scan-sim ci-eco
 
 .PHONY: $(addprefix ci-part-,$(CI_PARTS))
 ci-part-bench-aclr_path:
@@ -291,6 +293,11 @@ ci-part-bench-aclr_path:
 ci-part-bench-aare_aclr:
 	@$(call run_part,bench-aare_aclr,$(MAKE) --no-print-directory -j1 bench-signoff-top \
 		TOOL_THREADS=$(CI_BENCH_THREADS),$(CI_PART_DIR)); exit $$status
+
+# the RTL bench of release 1.1's patched copy, every run and the revision run
+ci-part-bench-eco:
+	@$(call run_part,bench-eco,$(MAKE) --no-print-directory -j1 eco-bench \
+		TB_THREADS=$(CI_ECO_BENCH_THREADS) TOOL_THREADS=$(CI_ECO_BENCH_THREADS),$(CI_PART_DIR)); exit $$status
 
 ci-part-flow:
 	@$(call run_part,flow,$(MAKE) --no-print-directory -j1 -k $(CI_FLOW_TARGETS) \
