@@ -30,9 +30,9 @@ signoff-own: signoff-layout
 	[ -z "$$failed" ] || { echo "own checks that fail:$$failed"; exit 1; }
 
 # parts of make signoff
-# After the layout the parts run side by side at pinned thread counts, 14 in all while the
+# After the layout the parts run side by side at pinned thread counts, 15 in all while the
 # partition's sign-off runs. Both tops' sign-offs read the partition's report, so they follow
-# that run whatever it gives, and run side by side at 4 threads each: one top at 6 threads took
+# that run whatever it gives, and run side by side at 5 threads each: one top at 6 threads took
 # 1 h 49 min and up to 25 GB in its first hour, so two at 6 would not fit the machine's 47 GB.
 # The IR drop reads the power check's workload activity, so the power checks of 1.0 and then of
 # the ECO form one lane and the other own checks another; the hand-off comes last. Each part's
@@ -40,8 +40,8 @@ signoff-own: signoff-layout
 # power windows need.
 SIGNOFF_PART_DIR ?= $(BUILD)/signoff-parts
 SIGNOFF_LAYOUT_THREADS ?= 14
-SIGNOFF_PATH_THREADS ?= 9
-SIGNOFF_TOP_THREADS ?= 4
+SIGNOFF_PATH_THREADS ?= 10
+SIGNOFF_TOP_THREADS ?= 5
 SIGNOFF_POWER_THREADS ?= 3
 SIGNOFF_OWN_THREADS ?= 2
 SIGNOFF_POWER_CHECKS := $(filter power-ratio ir-drop,$(SIGNOFF_OWN_CHECKS)) \
