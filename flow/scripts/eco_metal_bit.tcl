@@ -1,5 +1,5 @@
 # A metal-only change of one REVISION bit on a copy of the ECO'd top: the bit's select takes the
-# spare tie of the other value, and only the two tie nets are routed again.
+# spare tie of the other value, and only the two tie nets are routed again, every other net held.
 
 read_db $::env(METAL_START_ODB)
 set block [ord::get_db_block]
@@ -27,8 +27,19 @@ foreach net [list $old_net $new_net] {
     odb::dbWire_destroy [$net getWire]
   }
 }
+# every other net keeps its wires
+set held {}
+foreach net [$block getNets] {
+  if { $net != $old_net && $net != $new_net && [$net getWire] != "NULL" && ![$net isSpecial] } {
+    $net setWireType FIXED
+    lappend held $net
+  }
+}
 global_route -end_incremental
 detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(METAL_DRC_REPORT)
+foreach net $held {
+  $net setWireType ROUTED
+}
 source $::env(ECO_CHECK_HOOK)
 
 write_db $::env(METAL_OUT_ODB)
