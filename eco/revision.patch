@@ -1,6 +1,6 @@
 diff -ruN a/design.json b/design.json
 --- a/design.json	2026-12-26 16:55:22.150859373 +0000
-+++ b/design.json	2026-12-26 16:55:22.159672650 +0000
++++ b/design.json	2026-12-26 18:56:21.013506736 +0000
 @@ -5,6 +5,7 @@
      "rtl/cell_clock_gate.sv",
      "rtl/cell_sync.sv",
@@ -9,16 +9,6 @@ diff -ruN a/design.json b/design.json
      "rtl/mem_sp_256x128.sv",
      "rtl/mem_sp_256x64.sv",
      "rtl/mem_rf_128x64.sv",
-@@ -81,7 +82,8 @@
-       "+test=gaps",
-       "+test=abort",
-       "+test=readout",
--      "+test=bist"
-+      "+test=bist",
-+      "+test=revision"
-     ]
-   },
-   "spec": "doc/specification.rst",
 diff -ruN a/macros/TIEHIx1_ASAP7_75t_R.v b/macros/TIEHIx1_ASAP7_75t_R.v
 --- a/macros/TIEHIx1_ASAP7_75t_R.v	1970-01-01 00:00:00.000000000 +0000
 +++ b/macros/TIEHIx1_ASAP7_75t_R.v	2026-12-26 16:55:22.159935802 +0000
@@ -126,7 +116,7 @@ diff -ruN a/rtl/cell_tie.sv b/rtl/cell_tie.sv
 +endmodule
 diff -ruN a/tb/tb_aare_aclr.sv b/tb/tb_aare_aclr.sv
 --- a/tb/tb_aare_aclr.sv	2026-12-26 16:55:22.150432444 +0000
-+++ b/tb/tb_aare_aclr.sv	2026-12-26 16:55:22.160618911 +0000
++++ b/tb/tb_aare_aclr.sv	2026-12-26 18:56:44.639015604 +0000
 @@ -20,6 +20,7 @@
    localparam logic [15:0] COEF_FILL = 16'h0020;
    localparam logic [15:0] MASK_FILL_LIMIT = 16'h0021;
@@ -156,18 +146,31 @@ diff -ruN a/tb/tb_aare_aclr.sv b/tb/tb_aare_aclr.sv
      expect_reg(STATUS, 32'h0, STATUS_BITS, "STATUS after reset");
      expect_reg(FRAMES, 32'd16, 32'hFFFF_FFFF, "FRAMES reset");
      expect_reg(WARMUP, 32'd4, 32'hFFFF_FFFF, "WARMUP reset");
-@@ -691,6 +697,7 @@
+@@ -690,7 +696,11 @@
+       "gaps": test_gaps();
        "abort": test_abort();
        "readout": test_readout();
-       "bist": test_bist();
+-      "bist": test_bist();
++      "bist": begin
++        test_bist();
++        revision_checks();
++      end
 +      "revision": test_revision();
        default: fail($sformatf("unknown test %s", test));
      endcase
      wait_ctrl(4);
 diff -ruN a/tb/tb_aare_aclr_tests.svh b/tb/tb_aare_aclr_tests.svh
 --- a/tb/tb_aare_aclr_tests.svh	2026-12-26 16:55:22.150527773 +0000
-+++ b/tb/tb_aare_aclr_tests.svh	2026-12-26 16:55:22.161015414 +0000
-@@ -1273,3 +1273,98 @@
++++ b/tb/tb_aare_aclr_tests.svh	2026-12-26 18:56:44.639474954 +0000
+@@ -1230,6 +1230,7 @@
+   int start_cycle;
+ 
+   bring_up();
++  first_access_revision("power-up");
+   start_cycle = cycle;
+   write_reg(CONTROL, BIST_START);
+   expect_reg(STATUS, 32'h40, 32'h40, "BIST_BUSY in the top BIST");
+@@ -1273,3 +1274,104 @@
    apply_setup();
    measure("after BIST");
  endtask
@@ -199,9 +202,6 @@ diff -ruN a/tb/tb_aare_aclr_tests.svh b/tb/tb_aare_aclr_tests.svh
 +endtask
 +
 +task automatic test_revision();
-+  logic [31:0] limit;
-+  bit seen;
-+
 +  // power-up, both resets, then each alone
 +  wait (options_ready);
 +  #(reset_min);
@@ -211,6 +211,15 @@ diff -ruN a/tb/tb_aare_aclr_tests.svh b/tb/tb_aare_aclr_tests.svh
 +  first_access_revision("power-up");
 +  wait_stream();
 +  irq_checks = 1'b1;
++  revision_checks();
++endtask
++
++// every reset, writes, fills, memory tests and a run; the bist run ends with these too, so that
++// the sign-off bench keeps its twelve runs
++task automatic revision_checks();
++  logic [31:0] limit;
++  bit seen;
++
 +  revision_after_reset(1'b1, 1'b1, "both resets");
 +  revision_after_reset(1'b1, 1'b0, "rst_n alone");
 +  revision_after_reset(1'b0, 1'b1, "ctrl_rst_n alone");
