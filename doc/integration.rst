@@ -4,8 +4,9 @@ Aare-ACLR integration notes
 These notes give what chip integration needs beyond the ports and registers
 of the interface document (Aare-ACLR interface): the outline and pins, the
 clocks and resets as seen from outside, the power grid and the hand-off
-views. Figures that come from a layout are those of the final run, ``make
-signoff`` on commit 8df74b5, whose record is in the run records.
+views. Figures that come from a layout are those of the final run of release
+1.0, ``make signoff`` on commit 8df74b5, whose record is in the run records;
+release 1.1 changes the top as its own section says.
 
 Floorplan
 ---------
@@ -214,6 +215,41 @@ aclr_path_CORNER.lib     the partition's timing views at slow, typical and fast,
 The top's sign-off and the flat timing read the same partition views as the
 hand-off: sign-off reads the three Liberty views and the LEF of the final
 partition, and the flat timing reads both netlists with their extraction.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the read-only REVISION register at top address 0x0023
+(Aare-ACLR interface, top registers). It reads 0x00000101 in release 1.1
+and 0 in release 1.0, where the address is unlisted, so firmware and
+production test tell the two builds apart with one read. ID reads
+0x41434C52 in both.
+
+The change was made as an ECO on the top's routed 1.0 database. The
+partition and its views are those of release 1.0, and so are the top's
+outline, pins, clock tree and power grid. The ECO added 64 cells in free
+sites, took out two inverters of the read mux, moved no cell of 1.0, and
+routed only the nets that it rewired and the few whose metal lay over a new
+cell's pin. Each of bits 15:0 of REVISION comes from its own tie cell, with
+a tie of the other value placed beside it, so a later metal-only ECO can set
+any bit without a base-layer change.
+
+=======================  =====================================================
+hand-off file            release 1.1
+=======================  =====================================================
+aare_aclr.gds            new, from the ECO'd top, with the 1.0 partition
+aare_aclr.v              new
+aare_aclr.spef           new, extracted again after the ECO
+sdc/MODE.sdc             written again from the ECO'd top; the constraints are
+                         those of 1.0
+grid.txt                 written again, with the ECO's sign-off drop
+bumps.toml               unchanged
+aclr_path.*              unchanged: the 1.0 files, equal by checksum
+                         (``partition.sha256`` beside them)
+=======================  =====================================================
+
+``make signoff`` writes release 1.1's views of the top to
+``build/handoff/release-1.1/aare_aclr`` beside those of 1.0.
 
 Estimates
 ---------
