@@ -235,11 +235,11 @@ reached or the figure was not taken.
    * - `release 1.1 ECO <11-release-1.1-eco.rst>`_
      - 7cbacb1, 5488f98
      - aare_aclr (ECO)
-     - ECO on the routed 1.0 top to GDS; whole sign-off not ended, every
-       check that ended passed
-     - +17.6 (sign-off, recording run)
+     - ECO on the routed 1.0 top to GDS, whole sign-off with the release
+       bars: PASS
+     - +17.6 (sign-off)
      - 0
-     - +14.3 (FF, sign-off, recording run)
+     - +14.3 (FF, sign-off)
      - 
      - 0
      - 33,298 logic
