@@ -102,7 +102,6 @@ bench-signoff-top:
 # partition's views, and is then held to the early sign-off on its placed design, to the
 # layout's own checks, to the RTL by an equivalence proof of its routed netlist and to the
 # flow checks of scripts/ci_flow_check.py.
-CI_DIR := $(BUILD)/ci
 CI_LEVELS := aclr_path aare_aclr
 CI_MODES := func mbist shift
 CI_CORNERS := slow fast
