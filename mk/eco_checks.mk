@@ -72,7 +72,8 @@ eco-ir-signoff:
 	@rm -rf $(ECO_IR_SIGNOFF)/runs && mkdir -p $(ECO_IR_SIGNOFF)/runs
 	@ln -sr $(ECO_SIGNOFF_TOP) $(ECO_IR_SIGNOFF)/runs/aare_aclr
 	@ln -sr $(ECO_SIGNOFF_PATH) $(ECO_IR_SIGNOFF)/runs/aclr_path
-	@$(MAKE) --no-print-directory ir-signoff IR_SIGNOFF_DIR=$(ECO_IR_SIGNOFF)/runs IR_SIGNOFF_OUT=$(ECO_IR_SIGNOFF)
+	@$(MAKE) --no-print-directory ir-signoff IR_SIGNOFF_DIR=$(ECO_IR_SIGNOFF)/runs IR_SIGNOFF_OUT=$(ECO_IR_SIGNOFF) \
+	  IR_TOP_NAME=aare_aclr_eco
 
 # four-state run
 eco-bench-four-state: eco-src-present

@@ -134,9 +134,11 @@ IR_SIGNOFF_DIR ?= $(SIGNOFF_DIR)
 IR_SIGNOFF_OUT ?= $(BUILD)/ir-signoff
 IR_SIGNOFF_BAD = $(IR_SIGNOFF_OUT)/bad
 IR_SIGNOFF_LEVELS = aare_aclr aclr_path
+# the design name in the top's sign-off report (the ECO'd top's is aare_aclr_eco)
+IR_TOP_NAME ?= aare_aclr
 
 ir_signoff = OPENBLAS_NUM_THREADS=1 OMP_NUM_THREADS=1 python3 scripts/ir_signoff_maps.py \
-  --top $(1)/aare_aclr --partition $(1)/aclr_path --instances $(IR_INSTANCES) --supply $(IR_SUPPLY) \
+  --top $(1)/aare_aclr --top-name $(IR_TOP_NAME) --partition $(1)/aclr_path --instances $(IR_INSTANCES) --supply $(IR_SUPPLY) \
   --load-scale $(IR_LOAD_SCALE) --top-share $(IR_TOP_SHARE) --path-share $(IR_PATH_SHARE) \
   --commit $(shell git rev-parse --short HEAD) --out $(2)
 
