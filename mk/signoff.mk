@@ -30,10 +30,11 @@ signoff-own: signoff-layout
 	[ -z "$$failed" ] || { echo "own checks that fail:$$failed"; exit 1; }
 
 # parts of make signoff
-# After the layout the parts run side by side at pinned thread counts, 15 in all while the
-# partition's sign-off runs. Both tops' sign-offs read the partition's report, so they follow
-# that run whatever it gives, and run side by side at 5 threads each: one top at 6 threads took
-# 1 h 49 min and up to 25 GB in its first hour, so two at 6 would not fit the machine's 47 GB.
+# After the layout the parts run side by side at pinned thread counts, 15 in all. Both tops'
+# sign-offs read the partition's report, so they follow that run whatever it gives, and run one
+# after the other at 12 threads: side by side at 5 threads each, with the ECO's power check
+# beside them, the second top was stopped by the kernel for memory on the machine's 47 GB, and
+# one top alone at 14 threads took 65 min and at most 22 GB (memory sampled each minute).
 # The IR drop reads the power check's workload activity, so the power checks of 1.0 and then of
 # the ECO form one lane and the other own checks another; the hand-off comes last. Each part's
 # make runs serially, so no file is built by two jobs at once, such as the RTL bench that both
@@ -41,7 +42,7 @@ signoff-own: signoff-layout
 SIGNOFF_PART_DIR ?= $(BUILD)/signoff-parts
 SIGNOFF_LAYOUT_THREADS ?= 14
 SIGNOFF_PATH_THREADS ?= 10
-SIGNOFF_TOP_THREADS ?= 5
+SIGNOFF_TOP_THREADS ?= 12
 SIGNOFF_POWER_THREADS ?= 3
 SIGNOFF_OWN_THREADS ?= 2
 SIGNOFF_POWER_CHECKS := $(filter power-ratio ir-drop,$(SIGNOFF_OWN_CHECKS)) \
@@ -71,8 +72,8 @@ signoff-part-aclr_path: signoff-part-layout
 signoff-part-aare_aclr: signoff-part-aclr_path
 	@$(call run_part,aare_aclr,$(call signoff_part_run,aare_aclr,$(SIGNOFF_TOP_THREADS)),$(SIGNOFF_PART_DIR))
 
-# the ECO'd top beside 1.0's, on the same partition report
-signoff-part-aare_aclr_eco: signoff-part-aclr_path
+# the ECO'd top after 1.0's, on the same partition report
+signoff-part-aare_aclr_eco: signoff-part-aare_aclr
 	@$(call run_part,aare_aclr_eco,$(call signoff_part_run,aare_aclr_eco,$(SIGNOFF_TOP_THREADS)),$(SIGNOFF_PART_DIR))
 
 $(addprefix signoff-part-,$(SIGNOFF_POWER_CHECKS)): signoff-part-%: signoff-part-layout
