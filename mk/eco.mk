@@ -61,6 +61,22 @@ eco-layout:
 	  || { echo "the ECO's final step left no GDS, DEF or SPEF"; exit 1; }; \
 	echo "$$digest" > $(ECO_RESULTS)/inputs.sha1
 
+# The no-move check, seen to fail on a bad input: one start cell moved by one site ahead of it
+# stops the ECO script.
+ECO_BAD_MOVE_CELL ?= u_hub.rdata_q[0]$$_DFFE_PP_
+.PHONY: eco-bad-move eco-bad-move-run
+eco-bad-move:
+	@$(MAKE) --no-print-directory eco-bad-move-run ECO_BUILD=$(ECO_BUILD)/bad-move
+
+eco-bad-move-run:
+	@test -f $(ECO_START).odb || { echo "no start database $(ECO_START).odb"; exit 1; }
+	@rm -rf $(ECO_PNR) && mkdir -p $(ECO_RESULTS)
+	@! $(eco_env) ECO_MOVE_START_CELL='$(ECO_BAD_MOVE_CELL)' $(PNR_SCRIPT) flow/scripts/eco_revision.tcl \
+	  > $(ECO_PNR)/eco.log 2>&1 || { echo "the ECO's no-move check passed a moved start cell"; exit 1; }
+	@grep -h "bad input" $(ECO_PNR)/eco.log
+	@grep -h "start cells moved" $(ECO_PNR)/eco.log || { tail -n 20 $(ECO_PNR)/eco.log; \
+	  echo "the ECO script stopped, but not at its no-move check"; exit 1; }
+
 # slack of every mode at both corners; the ECO's own endpoints keep a margin
 ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 5
@@ -109,8 +125,9 @@ eco-handoff:
 	echo "the partition's hand-off files are 1.0's: $$(wc -l < $(ECO_HANDOFF_DIR)/partition.sha256) files equal by checksum"
 	@ls -l $(ECO_HANDOFF_DIR)/aare_aclr
 
-# continuous integration: the ECO on the top that CI routes, its timing and its proof, and the
-# timing check seen to fail on a margin that no layout meets
+# continuous integration: the ECO on the top that CI routes, its timing and its proof, the
+# timing check seen to fail on a margin that no layout meets, and the no-move check seen to fail
+# on a moved start cell
 .PHONY: ci-eco
 ci-eco: $(CI_DIR)/aare_aclr/layout.done
 	@$(MAKE) --no-print-directory eco-synth
@@ -118,6 +135,7 @@ ci-eco: $(CI_DIR)/aare_aclr/layout.done
 	@! $(MAKE) --no-print-directory eco-report ECO_BUILD=$(CI_DIR)/eco ECO_SETUP_MARGIN=1000 \
 	  > $(CI_DIR)/eco/report-bad.log 2>&1 || { echo "the ECO's timing check passed a margin of 1000 ps"; exit 1; }
 	@grep -h "touched endpoints miss the margin" $(CI_DIR)/eco/report-bad.log
+	@$(MAKE) --no-print-directory eco-bad-move ECO_START_STAGE=5_route ECO_BUILD=$(CI_DIR)/eco $(CI_FLOW_VARS)
 	@$(MAKE) --no-print-directory eco-equiv-netlist ECO_NETLIST=$(CI_DIR)/eco/pnr/aare_aclr/results/asap7/aare_aclr/base/6_final.v \
 	  ECO_EQUIV_DIR=$(CI_DIR)/eco/equiv
 

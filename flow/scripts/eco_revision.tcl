@@ -233,6 +233,16 @@ foreach inst $held {
 }
 check_placement -verbose
 
+# a bad input for the check below, used only to see it fail: the named start cell is moved by
+# one site after legalisation
+if { [info exists ::env(ECO_MOVE_START_CELL)] } {
+  set inst [find_inst $::env(ECO_MOVE_START_CELL)]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  lassign [$inst getLocation] x y
+  $inst setLocation [expr { $x + $site_width }] $y
+  puts "ECO: bad input, $::env(ECO_MOVE_START_CELL) moved by one site"
+}
+
 # no start cell moved or changed master
 set moved 0
 foreach inst [$block getInsts] {
