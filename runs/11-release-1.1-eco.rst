@@ -252,3 +252,8 @@ What failed or went unchecked
 - Sign-off counts 48 of the 64 added cells, as the 16 spare ties have no
   connection in its netlist.
 - The known open items of release 1.0 stand for 1.1 as well (README).
+
+The first four items were taken up after this run: ``make signoff`` ran in
+one piece with every part passing, ``eco-ir-signoff`` among them, a whole
+CI run passed on a clean clone, and the no-move check was seen to fail on a
+moved cell (``runs/12-release-1.1-final-run.rst``).

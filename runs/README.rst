@@ -244,3 +244,37 @@ reached or the figure was not taken.
      - 0
      - 33,298 logic
      - 7,104 (sign-off)
+   * - `release 1.1 final run <12-release-1.1-final-run.rst>`_
+     - ea45551
+     - aclr_path
+     - GDS, whole sign-off with the release bars: PASS
+     - +19.5 (sign-off)
+     - 0
+     - +6.8 (FF, sign-off)
+     - 
+     - 0
+     - 81,943 logic
+     - 15,076 (sign-off)
+   * - `release 1.1 final run <12-release-1.1-final-run.rst>`_
+     - ea45551
+     - aare_aclr (1.0)
+     - GDS, whole sign-off with the release bars: PASS
+     - +17.6 (sign-off)
+     - 0
+     - +14.3 (FF, sign-off)
+     - 
+     - 0
+     - 33,305 logic
+     - 7,099 (sign-off)
+   * - `release 1.1 final run <12-release-1.1-final-run.rst>`_
+     - ea45551
+     - aare_aclr (ECO)
+     - ECO on the routed 1.0 top to GDS, whole sign-off with the release
+       bars: PASS
+     - +17.6 (sign-off)
+     - 0
+     - +14.3 (FF, sign-off)
+     - 
+     - 0
+     - 33,298 logic
+     - 7,104 (sign-off)
