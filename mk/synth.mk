@@ -302,8 +302,16 @@ ci-part-flow:
 	@$(call run_part,flow,$(MAKE) --no-print-directory -j1 -k $(CI_FLOW_TARGETS) \
 		TOOL_THREADS=$(CI_FLOW_THREADS),$(CI_PART_DIR)); exit $$status
 
-# every part runs to its end, and the table at the end names any part that failed
+# every part runs to its end, and the table at the end names any part that failed; the free
+# space of the build folder's disk is sampled every CI_DISK_SAMPLE_S seconds and the least of
+# it printed, since a full disk stops a part with only a write error
+CI_DISK_SAMPLE_S ?= 30
 ci:
 	@rm -rf $(CI_PART_DIR) && mkdir -p $(CI_PART_DIR)
-	@$(MAKE) --no-print-directory -k -j $(words $(CI_PARTS)) $(addprefix ci-part-,$(CI_PARTS)); \
+	@echo "CI: free disk at the start $$(df -k --output=avail $(BUILD)/ | tail -1 | awk '{printf "%.1f GB", $$1 / 1048576}') in $(BUILD)"
+	@( while :; do df -k --output=avail $(BUILD)/ | tail -1 >> $(CI_PART_DIR)/free_disk_kb.txt; sleep $(CI_DISK_SAMPLE_S); done ) & \
+	sampler=$$!; \
+	$(MAKE) --no-print-directory -k -j $(words $(CI_PARTS)) $(addprefix ci-part-,$(CI_PARTS)); \
+	kill $$sampler; \
+	echo "CI: least free disk during the run $$(sort -n $(CI_PART_DIR)/free_disk_kb.txt | head -1 | awk '{printf "%.1f GB", $$1 / 1048576}'), build folder $$(du -sk $(BUILD)/ | awk '{printf "%.1f GB", $$1 / 1048576}') at the end"; \
 	$(call part_summary,$(CI_PART_DIR),$(CI_PARTS),CI)
