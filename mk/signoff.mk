@@ -1,7 +1,8 @@
 # the whole sign-off of both levels and of release 1.1 from a clean checkout, outside CI: the
 # layout of both levels and the ECO on the top, the sign-off of the partition and then of both
 # tops, which are built and judged on the partition's views and report, the project's own
-# checks on the final layouts and the hand-off views of 1.0 and 1.1
+# checks on the final layouts with their failing inputs, the metal-only change on the ECO'd top
+# and the hand-off views of 1.0 and 1.1
 
 SIGNOFF_DIR ?= $(BUILD)/signoff
 SIGNOFF_THREADS ?= 4
@@ -38,7 +39,9 @@ signoff-own: signoff-layout
 # The IR drop reads the power check's workload activity, so the power checks of 1.0 and then of
 # the ECO form one lane and the other own checks another; the hand-off comes last. Each part's
 # make runs serially, so no file is built by two jobs at once, such as the RTL bench that both
-# power windows need.
+# power windows need. The power, IR drop and four-state parts then give their checks the
+# failing inputs, and the other lane ends with the metal-only change of release 1.1 and its
+# frozen check.
 SIGNOFF_PART_DIR ?= $(BUILD)/signoff-parts
 SIGNOFF_LAYOUT_THREADS ?= 14
 SIGNOFF_PATH_THREADS ?= 10
@@ -48,7 +51,11 @@ SIGNOFF_OWN_THREADS ?= 2
 SIGNOFF_POWER_CHECKS := $(filter power-ratio ir-drop,$(SIGNOFF_OWN_CHECKS)) \
 	$(addprefix eco-,$(filter power-ratio ir-drop,$(SIGNOFF_OWN_CHECKS)))
 SIGNOFF_OTHER_CHECKS := $(filter-out power-ratio ir-drop,$(SIGNOFF_OWN_CHECKS)) \
-	$(addprefix eco-,$(filter-out power-ratio ir-drop,$(SIGNOFF_OWN_CHECKS))) eco-equiv
+	$(addprefix eco-,$(filter-out power-ratio ir-drop,$(SIGNOFF_OWN_CHECKS))) eco-equiv eco-metal
+# each own check's failing inputs run in its part, after the check, on the results it left
+SIGNOFF_BAD_power-ratio := power-bad
+SIGNOFF_BAD_ir-drop := ir-drop-bad
+SIGNOFF_BAD_bench-four-state := bench-four-state-bad bench-bad bench-invariants-bad
 SIGNOFF_PARTS := layout aclr_path aare_aclr aare_aclr_eco ir-signoff eco-ir-signoff $(SIGNOFF_POWER_CHECKS) \
 	$(SIGNOFF_OTHER_CHECKS) handoff
 
@@ -77,10 +84,10 @@ signoff-part-aare_aclr_eco: signoff-part-aare_aclr
 	@$(call run_part,aare_aclr_eco,$(call signoff_part_run,aare_aclr_eco,$(SIGNOFF_TOP_THREADS)),$(SIGNOFF_PART_DIR))
 
 $(addprefix signoff-part-,$(SIGNOFF_POWER_CHECKS)): signoff-part-%: signoff-part-layout
-	@$(call run_part,$*,$(call signoff_part_make,$*,$(SIGNOFF_POWER_THREADS)) POWER_THREADS=$(SIGNOFF_POWER_THREADS),$(SIGNOFF_PART_DIR))
+	@$(call run_part,$*,$(call signoff_part_make,$* $(SIGNOFF_BAD_$*),$(SIGNOFF_POWER_THREADS)) POWER_THREADS=$(SIGNOFF_POWER_THREADS),$(SIGNOFF_PART_DIR))
 
 $(addprefix signoff-part-,$(SIGNOFF_OTHER_CHECKS)): signoff-part-%: signoff-part-layout
-	@$(call run_part,$*,$(call signoff_part_make,$*,$(SIGNOFF_OWN_THREADS)),$(SIGNOFF_PART_DIR))
+	@$(call run_part,$*,$(call signoff_part_make,$* $(SIGNOFF_BAD_$*),$(SIGNOFF_OWN_THREADS)),$(SIGNOFF_PART_DIR))
 
 # per-instance drops and maps from both sign-off runs' voltage files, and their failing inputs
 signoff-part-ir-signoff: signoff-part-aare_aclr

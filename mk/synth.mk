@@ -293,9 +293,11 @@ ci-part-bench-aare_aclr:
 	@$(call run_part,bench-aare_aclr,$(MAKE) --no-print-directory -j1 bench-signoff-top \
 		TOOL_THREADS=$(CI_BENCH_THREADS),$(CI_PART_DIR)); exit $$status
 
-# the RTL bench of release 1.1's patched copy, every run and the revision run
+# the RTL bench of release 1.1's patched copy, every run and the revision run, and then the
+# failing inputs of 1.0's bench: a corrupted expected value, an unreset register in the
+# four-state run and each broken invariant
 ci-part-bench-eco:
-	@$(call run_part,bench-eco,$(MAKE) --no-print-directory -j1 eco-bench \
+	@$(call run_part,bench-eco,$(MAKE) --no-print-directory -j1 eco-bench bench-bad bench-four-state-bad bench-invariants-bad \
 		TB_THREADS=$(CI_ECO_BENCH_THREADS) TOOL_THREADS=$(CI_ECO_BENCH_THREADS),$(CI_PART_DIR)); exit $$status
 
 ci-part-flow:
