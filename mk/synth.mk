@@ -294,10 +294,11 @@ ci-part-bench-aare_aclr:
 		TOOL_THREADS=$(CI_BENCH_THREADS),$(CI_PART_DIR)); exit $$status
 
 # the RTL bench of release 1.1's patched copy, every run and the revision run, and then the
-# failing inputs of 1.0's bench: a corrupted expected value, an unreset register in the
-# four-state run and each broken invariant
+# failing inputs of 1.0's bench in the four-state simulator: an unreset register and each
+# broken invariant. The corrupted expected value (bench-bad) needs 1.0's bench built in
+# Verilator, about 14 minutes more, and runs in make signoff only.
 ci-part-bench-eco:
-	@$(call run_part,bench-eco,$(MAKE) --no-print-directory -j1 eco-bench bench-bad bench-four-state-bad bench-invariants-bad \
+	@$(call run_part,bench-eco,$(MAKE) --no-print-directory -j1 eco-bench bench-four-state-bad bench-invariants-bad \
 		TB_THREADS=$(CI_ECO_BENCH_THREADS) TOOL_THREADS=$(CI_ECO_BENCH_THREADS),$(CI_PART_DIR)); exit $$status
 
 ci-part-flow:
