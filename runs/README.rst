@@ -278,3 +278,40 @@ reached or the figure was not taken.
      - 0
      - 33,298 logic
      - 7,104 (sign-off)
+   * - `sign-off run with the failing inputs <13-failing-inputs-in-signoff.rst>`_
+     - a528deb
+     - aclr_path
+     - GDS, whole sign-off with the release bars: PASS (layout equal by
+       checksum to the release 1.1 final run)
+     - +19.5 (sign-off)
+     - 0
+     - +6.8 (FF, sign-off)
+     - 
+     - 0
+     - 81,943 logic
+     - 15,076 (sign-off)
+   * - `sign-off run with the failing inputs <13-failing-inputs-in-signoff.rst>`_
+     - a528deb
+     - aare_aclr (1.0)
+     - GDS, whole sign-off with the release bars: PASS (layout equal by
+       checksum)
+     - +17.6 (sign-off)
+     - 0
+     - +14.3 (FF, sign-off)
+     - 
+     - 0
+     - 33,305 logic
+     - 7,099 (sign-off)
+   * - `sign-off run with the failing inputs <13-failing-inputs-in-signoff.rst>`_
+     - a528deb
+     - aare_aclr (ECO)
+     - ECO to GDS, whole sign-off with the release bars: PASS (layout equal
+       by checksum), every own check's failing inputs and the metal-only
+       change's frozen check
+     - +17.6 (sign-off)
+     - 0
+     - +14.3 (FF, sign-off)
+     - 
+     - 0
+     - 33,298 logic
+     - 7,104 (sign-off)
