@@ -134,6 +134,17 @@ own checks gave the same figures too: flat setup +12.4 ps at SS and hold
 +14.4 ps at FF, SLVT 10.73%, idle to full 10.91%, own IR 6.02 mV (0.96%) at
 1.25 times sign-off's load.
 
+CI on the final code
+--------------------
+
+A whole ``.ci/run`` with an empty HOME on a clean clone of commit 6630ca0,
+started at 08:07 beside the ECO'd top's sign-off of this run, passed in
+43 min 33 s: ``bench-aclr_path`` 40:27, ``bench-aare_aclr`` 43:18, ``flow``
+36:42 and ``bench-eco`` 30:03, whose four-state run caught the unknown
+``irq_alarm`` and each of the five broken invariants. It started with 63.7 GB
+free, had at least 57.0 GB free throughout and left a build folder of
+6.2 GB.
+
 What failed or went unchecked
 -----------------------------
 
