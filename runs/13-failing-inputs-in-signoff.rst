@@ -75,8 +75,8 @@ every part passed:
 The run took 20 minutes longer than that of runs/12. The
 ``bench-four-state`` part now builds 1.0's bench in Verilator for
 ``bench-bad`` (about 14 minutes). From 06:54 to 07:38 CI's ``bench-eco``
-part ran beside it, and from 08:07 a whole CI run, which the ECO'd top's
-sign-off (DRC 5,764 s, against 5,522 s before) shared the cores with.
+part ran beside it, and from 08:07 a whole CI run, on the same cores as
+the ECO'd top's sign-off (DRC 5,764 s, against 5,522 s before).
 Memory, sampled each minute, peaked at 38.4 GB of 47.
 
 Failing inputs
