@@ -28,8 +28,9 @@ module aare_aclr (
 
   // resets
   logic                   core_rst_n;
-  logic                   cross_core_rst_n;
   logic                   cross_ctrl_rst_n;
+  logic                   port_ready;
+  logic                   port_ack_open;
   logic [3:0]             path_rst_n;
 
   // register port and hub
@@ -177,29 +178,32 @@ module aare_aclr (
     .rst_n           (rst_n),
     .ctrl_rst_n      (ctrl_rst_n),
     .core_rst_n      (core_rst_n),
-    .cross_core_rst_n(cross_core_rst_n),
     .cross_ctrl_rst_n(cross_ctrl_rst_n),
+    .port_ready      (port_ready),
+    .port_ack_open   (port_ack_open),
     .path_rst_n      (path_rst_n)
   );
 
   aare_regport u_regport (
-    .ctrl_clk  (ctrl_clk),
-    .ctrl_rst_n(cross_ctrl_rst_n),
-    .reg_req   (reg_req),
-    .reg_we    (reg_we),
-    .reg_addr  (reg_addr),
-    .reg_wdata (reg_wdata),
-    .reg_ack   (reg_ack),
-    .reg_rdata (reg_rdata),
-    .clk       (clk),
-    .rst_n     (cross_core_rst_n),
-    .hub_req   (hub_req),
-    .hub_we    (hub_we),
-    .hub_addr  (hub_addr),
-    .hub_wdata (hub_wdata),
-    .hub_accept(hub_accept),
-    .hub_rvalid(hub_rvalid),
-    .hub_rdata (hub_rdata)
+    .ctrl_clk     (ctrl_clk),
+    .ctrl_rst_n   (cross_ctrl_rst_n),
+    .port_ready   (port_ready),
+    .port_ack_open(port_ack_open),
+    .reg_req      (reg_req),
+    .reg_we       (reg_we),
+    .reg_addr     (reg_addr),
+    .reg_wdata    (reg_wdata),
+    .reg_ack      (reg_ack),
+    .reg_rdata    (reg_rdata),
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .hub_req      (hub_req),
+    .hub_we       (hub_we),
+    .hub_addr     (hub_addr),
+    .hub_wdata    (hub_wdata),
+    .hub_accept   (hub_accept),
+    .hub_rvalid   (hub_rvalid),
+    .hub_rdata    (hub_rdata)
   );
 
   aare_hub u_hub (

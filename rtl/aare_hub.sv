@@ -134,6 +134,7 @@ module aare_hub (
   logic        issue_unit;
   logic        control_start;
   logic        control_bist;
+  logic        control_abort;
   logic        start_ok;
   logic        bist_ok;
   logic        refused_event;
@@ -156,6 +157,8 @@ module aare_hub (
   logic [3:0]  bist_done_prev;
   logic [3:0]  bist_fail_prev;
   logic        bist_busy_prev;
+  logic        bist_ended;
+  logic        bist_failed;
   logic        irq_done_q;
   logic [3:0]  irq_alarm_q;
 
@@ -190,6 +193,7 @@ module aare_hub (
   assign exec = state == HUB_EXEC;
   assign control_start = cmd_wdata[0];
   assign control_bist = cmd_wdata[3];
+  assign control_abort = cmd_wdata[2];
 
   always_comb begin
     stall = 1'b0;
@@ -208,7 +212,7 @@ module aare_hub (
   assign issue_unit = exec & ~stall & ~refuse_memory;
   assign exec_top_write = exec & kind_top & cmd_we & ~stall;
 
-  assign start_ok = control_start & ~seq_active & ~bist_busy_any;
+  assign start_ok = control_start & ~control_abort & ~seq_active & ~bist_busy_any;
   assign bist_ok = control_bist & ~seq_active & ~bist_busy & ~start_ok;
 
   always_comb begin
@@ -250,7 +254,7 @@ module aare_hub (
       coef_fill <= exec_top_write & cmd_addr[5:0] == ADDR_COEF_FILL & ~top_busy;
       mask_fill <= exec_top_write & cmd_addr[5:0] == ADDR_MASK_FILL & ~top_busy;
       start <= exec_top_write & cmd_addr[5:0] == ADDR_CONTROL & start_ok;
-      abort <= exec_top_write & cmd_addr[5:0] == ADDR_CONTROL & cmd_wdata[2] & seq_active;
+      abort <= exec_top_write & cmd_addr[5:0] == ADDR_CONTROL & control_abort & seq_active;
       bist_start <= exec_top_write & cmd_addr[5:0] == ADDR_CONTROL & bist_ok;
     end
   end
@@ -446,6 +450,11 @@ module aare_hub (
   // status
   assign w1c = exec_top_write && cmd_addr[5:0] == ADDR_STATUS;
 
+  // A test's end shows in STATUS in the cycle in which BIST_BUSY falls, ahead of the sticky
+  // bits, so that no read finds the test neither running nor ended.
+  assign bist_ended = (bist_busy_prev & ~bist_busy) | |(stat_bist_done & ~bist_done_prev);
+  assign bist_failed = (bist_busy_prev & ~bist_busy & |bist_result) | |(stat_bist_fail & ~bist_fail_prev);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       error_prev <= '0;
@@ -494,13 +503,13 @@ module aare_hub (
         status_refused <= 1'b0;
       end
 
-      if ((bist_busy_prev && !bist_busy) || |(stat_bist_done & ~bist_done_prev)) begin
+      if (bist_ended) begin
         status_bist_done <= 1'b1;
       end else if (w1c && cmd_wdata[7]) begin
         status_bist_done <= 1'b0;
       end
 
-      if ((bist_busy_prev && !bist_busy && |bist_result) || |(stat_bist_fail & ~bist_fail_prev)) begin
+      if (bist_failed) begin
         status_bist_fail <= 1'b1;
       end else if (w1c && cmd_wdata[8]) begin
         status_bist_fail <= 1'b0;
@@ -516,9 +525,9 @@ module aare_hub (
     end
   end
 
-  assign status_word = {12'd0, status_alarm, 6'd0, fill_busy, status_bist_fail, status_bist_done,
-                        bist_busy_any, status_refused, status_misalign, status_gap, status_done,
-                        seq_checking, seq_running};
+  assign status_word = {12'd0, status_alarm, 6'd0, fill_busy, status_bist_fail | bist_failed,
+                        status_bist_done | bist_ended, bist_busy_any, status_refused, status_misalign,
+                        status_gap, status_done, seq_checking, seq_running};
 
   // check results
   always_ff @(posedge clk) begin

@@ -1,6 +1,8 @@
 module aare_regport (
   input  logic        ctrl_clk,
   input  logic        ctrl_rst_n,
+  input  logic        port_ready,
+  input  logic        port_ack_open,
   input  logic        reg_req,
   input  logic        reg_we,
   input  logic [15:0] reg_addr,
@@ -27,6 +29,7 @@ module aare_regport (
 
   logic        send_q;
   logic        ack_q;
+  logic        dropped_q;
   logic        send_we;
   logic [15:0] send_addr;
   logic [31:0] send_wdata;
@@ -44,21 +47,29 @@ module aare_regport (
   logic [31:0] core_rdata;
 
   // controller half
-  assign ctrl_start = reg_req & ~send_q & ~ack_q & ~done_seen;
+  assign ctrl_start = reg_req & port_ready & ~send_q & ~ack_q & ~done_seen;
   assign ctrl_finish = send_q & done_seen;
 
+  // A request dropped before its acknowledge, which only a reset of the controller does, is
+  // finished without one, so a new request is never acknowledged by the old transfer.
   always_ff @(posedge ctrl_clk) begin
     if (!ctrl_rst_n) begin
       send_q <= 1'b0;
       ack_q <= 1'b0;
+      dropped_q <= 1'b0;
     end else begin
       if (ctrl_start) begin
         send_q <= 1'b1;
       end else if (ctrl_finish) begin
         send_q <= 1'b0;
       end
+      if (ctrl_start) begin
+        dropped_q <= 1'b0;
+      end else if (send_q && !reg_req) begin
+        dropped_q <= 1'b1;
+      end
       if (ctrl_finish) begin
-        ack_q <= 1'b1;
+        ack_q <= reg_req & ~dropped_q;
       end else if (!reg_req) begin
         ack_q <= 1'b0;
       end
@@ -83,7 +94,7 @@ module aare_regport (
     .q  (done_seen)
   );
 
-  assign reg_ack = ack_q;
+  assign reg_ack = ack_q & port_ack_open;
   assign reg_rdata = ctrl_rdata;
 
   // core half

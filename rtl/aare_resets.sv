@@ -4,32 +4,25 @@ module aare_resets (
   input  logic       rst_n,
   input  logic       ctrl_rst_n,
   output logic       core_rst_n,
-  output logic       cross_core_rst_n,
   output logic       cross_ctrl_rst_n,
+  output logic       port_ready,
+  output logic       port_ack_open,
   output logic [3:0] path_rst_n
 );
 
   logic core_sync_core;
   logic core_sync_ctrl;
-  logic ctrl_sync_core;
   logic ctrl_sync_ctrl;
   logic [1:0] core_pipe_core;
-  logic [1:0] ctrl_pipe_core;
   logic [1:0] core_pipe_ctrl;
   logic [1:0] ctrl_pipe_ctrl;
   logic [3:0] path_rst_q;
 
-  // each reset into both domains
+  // the core reset into both domains, the port's reset into its own
   cell_reset_sync u_core_in_core (
     .clk        (clk),
     .rst_n_async(rst_n),
     .rst_n_sync (core_sync_core)
-  );
-
-  cell_reset_sync u_ctrl_in_core (
-    .clk        (clk),
-    .rst_n_async(ctrl_rst_n),
-    .rst_n_sync (ctrl_sync_core)
   );
 
   cell_reset_sync u_core_in_ctrl (
@@ -47,7 +40,6 @@ module aare_resets (
   // two plain flops after every synchronizer, so no logic sees an unaligned edge
   always_ff @(posedge clk) begin
     core_pipe_core <= {core_pipe_core[0], core_sync_core};
-    ctrl_pipe_core <= {ctrl_pipe_core[0], ctrl_sync_core};
   end
 
   always_ff @(posedge ctrl_clk) begin
@@ -56,8 +48,15 @@ module aare_resets (
   end
 
   assign core_rst_n = core_pipe_core[1];
-  assign cross_core_rst_n = core_pipe_core[1] & ctrl_pipe_core[1];
-  assign cross_ctrl_rst_n = core_pipe_ctrl[1] & ctrl_pipe_ctrl[1];
+
+  // Only the core reset clears the crossing, since it also clears the hub. ctrl_rst_n alone
+  // leaves both halves running, so a request that the hub has taken is not handed over again.
+  assign cross_ctrl_rst_n = core_pipe_ctrl[1];
+
+  // the port takes a request once both resets have ended; reg_ack is also held low from the
+  // moment either reset asserts, through the synchronizers' asynchronous clear
+  assign port_ready = core_pipe_ctrl[1] & ctrl_pipe_ctrl[1];
+  assign port_ack_open = port_ready & core_sync_ctrl & ctrl_sync_ctrl;
 
   // partition reset registers
   always_ff @(posedge clk) begin

@@ -74,9 +74,6 @@ module aare_seq (
   logic [3:0]  check_q;
   logic        check_start_q;
   logic [3:0]  alarm_q;
-  logic        done_q;
-  logic        gap_q;
-  logic        checked_q;
   logic [4:0]  idle_count;
   logic        gap;
   logic        stop;
@@ -167,14 +164,10 @@ module aare_seq (
       check_q <= '0;
       check_start_q <= 1'b0;
       alarm_q <= '0;
-      done_q <= 1'b0;
-      gap_q <= 1'b0;
-      checked_q <= 1'b0;
     end else begin
       clear_q <= 1'b0;
       check_q <= '0;
       check_start_q <= 1'b0;
-      done_q <= 1'b0;
       case (state)
         SEQ_IDLE: begin
           if (start) begin
@@ -226,17 +219,11 @@ module aare_seq (
         default: begin
           state <= SEQ_IDLE;
           run_q <= 1'b0;
-          done_q <= 1'b1;
-          gap_q <= 1'b0;
-          checked_q <= 1'b1;
         end
       endcase
       if (gap || stop) begin
         state <= SEQ_IDLE;
         run_q <= 1'b0;
-        done_q <= 1'b1;
-        gap_q <= gap;
-        checked_q <= 1'b0;
       end
     end
   end
@@ -260,13 +247,15 @@ module aare_seq (
     end
   end
 
+  // The end is flagged in the measurement's last cycle, which still shows its phase, so the
+  // hub sets DONE at the edge at which the sequencer goes idle and no cycle shows neither.
   assign active = state != SEQ_IDLE;
   assign running = state == SEQ_ARM || state == SEQ_ALIGN || state == SEQ_WAIT || state == SEQ_RUN;
-  assign checking = state == SEQ_CHECK;
+  assign checking = state == SEQ_CHECK || state == SEQ_FINISH;
   assign quiet = idle_count == 5'd31;
-  assign done = done_q;
-  assign done_gap = gap_q;
-  assign done_checked = checked_q;
+  assign done = state == SEQ_FINISH || gap || stop;
+  assign done_gap = gap;
+  assign done_checked = state == SEQ_FINISH;
   assign alarm = alarm_q;
 
   assign seq_run = run_q;

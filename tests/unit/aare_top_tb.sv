@@ -508,21 +508,30 @@ module aare_top_tb;
 
   // resets
 
-  // a write whose transfer is cut by a reset is served once after the resets have ended; the hub may
+  // A write held through a reset is performed once. ctrl_rst_n alone leaves the crossing running,
+  // so every accept of the transfer counts. rst_n clears the hub and the crossing, and the hub may
   // still take the old transfer while the reset crosses into the core, so accepts are counted from
-  // the moment the core half of the crossing is held
+  // the moment the core is held.
   task automatic reset_during_write(input bit core, input int offset, input int length_ps,
                                     output int accepts, output bit acked_in_reset);
     int wait_count;
     reset_acked = 0;
     reset_accepts = 0;
-    reset_held = 0;
+    reset_held = !core;
     @(posedge ctrl_clk);
     #1;
     reg_req = 1'b1;
     reg_we = 1'b1;
     reg_addr = 16'h8010;
     reg_wdata = 32'(offset);
+    fork : count_accepts
+      forever begin
+        @(posedge clk);
+        if (!u_dut.core_rst_n) reset_held = 1;
+        if (reset_held && u_dut.hub_accept) reset_accepts++;
+        if (u_dut.hub_accept && $test$plusargs("trace")) $display("ACCEPT %0t held %b", $time, reset_held);
+      end
+    join_none
     #(offset);
     if (core) rst_n = 1'b0;
     else ctrl_rst_n = 1'b0;
@@ -534,21 +543,11 @@ module aare_top_tb;
         ctrl_rst_n = 1'b1;
       end
       begin
-        // reg_ack may show the old transfer only for the reset's synchronizer delay
-        ctrl_ticks(3);
-        #100;
+        #1;
         while (!rst_n || !ctrl_rst_n) begin
           if (reg_ack) reset_acked = 1;
           #100;
         end
-      end
-    join_none
-    fork : count_accepts
-      forever begin
-        @(posedge clk);
-        if (!u_dut.cross_core_rst_n) reset_held = 1;
-        if (reset_held && u_dut.hub_accept) reset_accepts++;
-        if (u_dut.hub_accept && $test$plusargs("trace")) $display("ACCEPT %0t held %b", $time, reset_held);
       end
     join_none
     #(length_ps);
@@ -650,13 +649,26 @@ module aare_top_tb;
       sweep_resets();
       $finish;
     end
+    // the controller half cleared by the port's reset, as before the repair, replays a held write
     if (broken == "reset") begin
       int accepts;
       bit acked;
+      fork : old_clear
+        forever begin
+          @(negedge ctrl_rst_n);
+          force u_dut.u_regport.send_q = 1'b0;
+          force u_dut.u_regport.ack_q = 1'b0;
+          @(posedge ctrl_rst_n);
+          ctrl_ticks(4);
+          release u_dut.u_regport.send_q;
+          release u_dut.u_regport.ack_q;
+        end
+      join_none
       for (int offset = 0; offset < 6 * 2 * CTRL_HALF; offset += 1013) begin
-        reset_during_write(1'b0, offset, 2 * CTRL_HALF, accepts, acked);
-        if (accepts != 1 || acked) fail($sformatf("%0d transfers after a short reset at %0d", accepts, offset));
+        reset_during_write(1'b0, offset, 5 * 2 * CTRL_HALF, accepts, acked);
+        if (accepts != 1 || acked) fail($sformatf("%0d transfers after a port reset at %0d", accepts, offset));
       end
+      disable old_clear;
     end
     test_registers();
     test_fills();
