@@ -92,10 +92,13 @@ register port. The two clocks are asynchronous; every crossing passes the
 register port's handshake and is bounded by one core period.
 
 Each reset must be held low for at least 5 ctrl_clk periods (40.7 ns). The
-register port's own test found 3 periods enough in zero-delay simulation
-over 254 phases of the two clocks, and 2.75 periods too short (a transfer
-was replayed). One period more lets a synchronizer resolve, and one more is
-margin.
+limit comes from rst_n, which clears both halves of the register crossing.
+The register port's own test, in zero-delay simulation over 254 phases of the
+two clocks with a write held through the reset, found 3 periods of rst_n
+enough and 2.75 periods too short (in 3 phases the hub took the held write
+twice after the reset). ctrl_rst_n alone clears no state of the crossing, and
+the same test found every length from 1 period without a replayed transfer. One period more lets a synchronizer
+resolve, and one more is margin.
 
 Power grid
 ----------

@@ -46,8 +46,14 @@ handed the write to the register hub, which then performs it whatever
 Requests are served one at a time, in order, so a read after a write to the
 same address returns the written value.
 
-``reg_ack`` stays low while either reset is asserted and until both have
-ended. A request that is still high when the resets end is then served.
+``reg_ack`` falls as soon as either reset is asserted, asynchronously to
+``ctrl_clk`` like the reset itself, and stays low until both resets have
+ended. No request is taken while either reset is asserted. A request that is
+still high when the resets end is then served, once: after ``ctrl_rst_n``
+alone, a write that the register hub took before the reset is acknowledged
+after it without being performed again. ``rst_n`` clears the hub and both
+halves of the crossing, so a request still high when it ends is served as a
+new one.
 
 Register map
 ------------
@@ -66,18 +72,18 @@ address           name             access  fields
 0x0002            STATUS           RO/W1C  0 RUNNING, 1 CHECKING, 2 DONE (W1C), 3 GAP (W1C), 4 MISALIGN (W1C), 5 REFUSED (W1C), 6 BIST_BUSY, 7 BIST_DONE (W1C), 8 BIST_FAIL (W1C), 9 FILL_BUSY, 19:16 ALARM (W1C)
 0x0003            FRAMES           RW      15:0 frames to accumulate (0 is taken as 1); reset 16
 0x0004            WARMUP           RW      7:0 frames discarded first (below 4 is taken as 4); reset 4
-0x0005            START_AT         RW      31:0 origin of a scheduled start
-0x0006            ORIGIN           RO      31:0 origin of the current or last measurement
-0x0007            SAMPLE_INDEX     RO      31:0 sample index when the read reached the core
+0x0005            START_AT         RW      31:0 origin of a scheduled start; reset 0
+0x0006            ORIGIN           RO      31:0 origin of the current or last measurement; reset 0
+0x0007            SAMPLE_INDEX     RO      31:0 sample index when the read reached the core, 0 while ddc_valid is low
 0x0008            MASK_CONFIG      RW      6:0 window Wm (0 taken as 1, above 64 as 64), 12:8 shift G; reset Wm = 1, G = 0
 0x0009            MEAS_COUNT       RO      31:0 measurements started since reset
 0x000A            IRQ_ENABLE       RW      0 done, 4:1 alarm of paths 0 to 3; reset 0x1F
 0x000B            BIST_RESULT      RO      7:0 fail bit of each top macro
-0x000C+p          ACLR_RESULT_p    RO      15:1 failing channels of path p in the last check
+0x000C+p          ACLR_RESULT_p    RO      15:1 failing channels of path p in the last check; reset 0
 0x0010+j          ACLR_LIMIT_j     RW      23:0 least ratio of carrier to channel j power, 0 off, j = 1 to 15; reset 0
-0x0020            COEF_FILL        W       15:0 value, 18:16 tap t, 19 all taps: the value is written into tap t (or every tap) of every branch
+0x0020            COEF_FILL        W       15:0 value, 18:16 tap t, 19 all taps: the value is written into tap t (or every tap) of every branch; a tap above 4 without bit 19 writes nothing
 0x0021            MASK_FILL_LIMIT  RW      31:0 limit for MASK_FILL; reset 0
-0x0022            MASK_FILL        W       3:0 segment, 4 enable: every mask entry gets MASK_FILL_LIMIT with this segment and enable
+0x0022            MASK_FILL        W       3:0 segment, 4 enable: every mask entry gets MASK_FILL_LIMIT, as it stood when the fill started, with this segment and enable
 0x0023            REVISION         RO      15:8 major, 7:0 minor; 0x00000101 in release 1.1, 0 in release 1.0 (unlisted there)
 0x2000+n          COEF_n           RW      15:0 prototype coefficient h[n], n = 0 to 5119
 0x4000+2e         MASK_LIMIT_e     RW      31:0 limit L of mask entry e = 0 to 511
@@ -92,9 +98,19 @@ address           name             access  fields
 Bits 31:16 read 0. Each of bits 15:0 is driven by a tie cell of its own, so
 the value can be changed by a metal-only ECO.
 
-``STATUS.BIST_BUSY`` is set while the top's or any partition's memory test
-runs, and ``BIST_DONE`` and ``BIST_FAIL`` cover all levels (the partitions'
-own results stand in their registers). A fill takes about 1,600 core cycles.
+``STATUS.RUNNING`` is set from an accepted START until the check phase,
+including while a scheduled start waits for its origin, and ``CHECKING``
+during the check phase. ``DONE`` rises at the clock edge at which the last of
+them falls, so every read from START to DONE shows one of the three. ``BIST_BUSY`` is set
+while the top's or any partition's memory test runs. ``BIST_DONE`` is set
+whenever the memory test of any level ends, and ``BIST_FAIL`` when that test
+found a fault, both in the cycle in which ``BIST_BUSY`` falls (the partitions'
+own results stand in their registers). ``CONTROL.BIST_START`` tests the top's
+macros only. A partition's test is started by its own ``CONTROL``
+(``ALL_PATHS`` for all four). ``BIST_START`` leaves ``BIST_DONE`` and
+``BIST_FAIL`` as they are. ``FILL_BUSY`` lasts 768 core cycles for a
+coefficient fill (three for each of 256 words) and 256 for a mask fill. Seen
+from the register port, a fill takes about 900 and 400 core cycles.
 
 ``irq_done`` is ``STATUS.DONE`` and ``IRQ_ENABLE[0]``. ``irq_alarm[p]`` is
 ``STATUS.ALARM[p]`` and ``IRQ_ENABLE[p+1]``. A start clears ``DONE``, ``GAP``,
@@ -120,7 +136,7 @@ address     name            access  fields
 0x002       CONTROL         W       0 BIST_START
 0x003       VIDEO           RW      3:0 video average shift V; reset 0
 0x004       BIST_RESULT     RO      12:0 fail bit of each macro
-0x005       FRAMES_DONE     RO      15:0 frames accumulated in the current or last run
+0x005       FRAMES_DONE     RO      15:0 frames accumulated in the current or last run; reset 0
 0x010+j     CHANNEL_j       RW      9:0 start, 19:10 stop, 20 shaped, 31 enable; reset 0
 0x040+i     SHAPE_i         RW      15:0 weight, i = 0 to 63; reset 0
 0x100+2j    POWER_j_LOW     RO      31:0 of C_j
@@ -148,8 +164,10 @@ write to FRAMES, WARMUP, MASK_CONFIG, ACLR_LIMIT,      performed; the running me
 START_AT during a measurement                          latched at its start
 write to COEF, MASK or a partition's CHANNEL, SHAPE,   refused: write dropped (it is still acknowledged),
 VIDEO during a measurement                             REFUSED set in the level that owns the register
-read of COEF, MASK, LOG or a partition's AVERAGE or    refused: returns 0xFFFFFFFF, REFUSED set
-PEAK during a measurement or BIST
+read of COEF, MASK or LOG during a measurement or the  refused: returns 0xFFFFFFFF, REFUSED set in the
+top's memory test, or of a partition's AVERAGE or      level that owns the register
+PEAK during a measurement or that partition's memory
+test
 BIST_START (top or partition) during a measurement     refused: REFUSED set
 or during BIST of that level
 ABORT with no measurement running                      ignored
@@ -160,9 +178,14 @@ write while ``rst_n`` is low                           not acknowledged until bo
 ddc_valid low during the run phase                     abort, STATUS.GAP, DONE set, no check or log
 ddc_valid low during the check phase                   ignored: the check uses stored results
 ddc_valid low before a scheduled origin arrives        ignored; the sample index restarts at the next rise
+ddc_valid low between an immediate START and its       ignored; the start waits for its origin's index in
+origin                                                 the restarted stream, as a scheduled start does
 ABORT during the check phase                           ignored
 START and BIST_START in one write                      START taken, BIST_START refused
-START and ABORT in one write                           ABORT taken, START refused
+START and ABORT in one write                           ABORT taken, START refused; a BIST_START in the
+                                                       same write is handled as without the START
+BIST_START and ABORT in one write                      ABORT taken; BIST_START refused if a measurement was
+                                                       running, taken otherwise
 COEF, MASK or LOG access or a fill during the top's    refused: REFUSED set (a partition's memory test
 memory test                                            does not block them)
 BIST_START or a second fill while a fill runs          waits: served once the fill has ended
@@ -171,10 +194,12 @@ BIST_START or a second fill while a fill runs          waits: served once the fi
 A measurement lasts from START to DONE. Firmware may read every other
 register at any time.
 
-Timing of a start: an immediate start takes as origin the sample index in
-the top's DDC pin register plus 4. A scheduled start needs ``START_AT`` at
-least 4 samples after the index at which the START write reaches the core;
-an earlier value waits until the index wraps or restarts after a gap.
+Timing of a start: take ``I`` as the value that a ``SAMPLE_INDEX`` read
+returns when served in the START write's place. An immediate start takes
+origin ``I + 5``. A scheduled start meets its origin in the running stream for
+``START_AT`` of at least ``I + 4``; an earlier value waits until the index
+wraps or restarts after a gap. With ``ddc_valid`` low, an immediate start
+takes origin 4 of the next stream.
 ``MEAS_COUNT`` increments when a START is accepted, and that value picks the
 log slot and fills word 3 of its entries, so the first measurement after
 reset writes slot 1.

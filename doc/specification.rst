@@ -244,10 +244,14 @@ check     paths 0 to 3 stream their results, mask and ACLR checks,
 done      ``STATUS.DONE`` and ``irq_done`` set, alarms updated
 ========  ==============================================================
 
-A cycle with ``ddc_valid`` low during the run aborts the measurement: the
-sequencer drops ``seq_run``, sets ``STATUS.GAP``, skips the check, leaves the
-log and alarms unchanged and sets ``STATUS.DONE``. ``CONTROL.ABORT`` does the
-same without ``STATUS.GAP``.
+The run phase ends when every partition has accumulated its last frame,
+573 core cycles after that frame's last sample pair. A cycle with
+``ddc_valid`` low until then aborts the measurement: the sequencer drops
+``seq_run``, sets ``STATUS.GAP``, skips the check, leaves the log and alarms
+unchanged and sets ``STATUS.DONE``. ``CONTROL.ABORT`` does the same without
+``STATUS.GAP``. However the measurement ends, ``STATUS.DONE`` is set at the
+clock edge at which ``RUNNING`` or ``CHECKING`` falls, and the sequencer
+takes no START until then.
 
 Clock gating
 ------------
@@ -287,11 +291,13 @@ Resets
 ------
 
 ``rst_n`` (core) and ``ctrl_rst_n`` (register port) are active low and
-asserted asynchronously. Each is synchronized by ``cell_reset_sync`` in its own
-domain and in the other one, and each synchronizer output passes two more
-flip-flops without asynchronous reset in the receiving domain before it is
-used as a synchronous reset. A register never sees a reset edge that is not
-aligned with its own clock.
+asserted asynchronously. ``rst_n`` is synchronized by ``cell_reset_sync`` in
+both domains and ``ctrl_rst_n`` in its own, and each synchronizer output
+passes two more flip-flops without asynchronous reset in the receiving domain
+before it is used as a synchronous reset. A register never sees a reset edge
+that is not aligned with its own clock. Only ``reg_ack`` is gated by the
+synchronizer outputs themselves, so it falls as soon as either reset is
+asserted.
 
 ============  ==============================================================
 reset         effect
@@ -299,17 +305,20 @@ reset         effect
 rst_n         every core register to its reset value, a measurement ended
               without ``irq_done``, both halves of the register crossing
               cleared, ``reg_ack`` held low. SRAM contents are kept.
-ctrl_rst_n    both halves of the register crossing cleared and ``reg_ack``
-              low. The core, a running measurement and the core registers
-              go on unchanged.
+ctrl_rst_n    ``reg_ack`` held low and no new request taken. Both halves of
+              the crossing go on, so a transfer in flight is completed and
+              acknowledged once the resets have ended. The core, a running
+              measurement and the core registers go on unchanged.
 ============  ==============================================================
 
 Each reset must stay low for at least 5 ``ctrl_clk`` periods (40.7 ns),
-alone or together. That covers the other domain's synchronizer and its two
-flip-flops (3 edges of the slower clock), one period for the phase of the
-asynchronous assertion and one for the crossing's handshake registers. The
+alone or together. ``rst_n`` must clear both halves of the crossing before
+either takes the held request again. Its synchronizer and two flip-flops in
+``ctrl_clk`` take 3 edges of the slower clock, one period covers the phase of
+the asynchronous assertion and one the crossing's handshake registers. The
 reset pipeline to the partitions (4 core cycles) and the opening of every
-clock gate (1 core cycle) fit well inside it.
+clock gate (1 core cycle) fit well inside it. ``ctrl_rst_n`` alone clears no
+state of the crossing and has no shorter limit of its own.
 
 Memory test
 -----------
