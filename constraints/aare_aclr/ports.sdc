@@ -52,9 +52,6 @@ set_output_delay {*}$ctrl_outside -min 0 $ctrl_test_outputs
 set_max_delay 678 -ignore_clock_latency -from [get_ports {rst_n ctrl_rst_n}]
 # resets: the synchronizers take the release, so no hold check applies
 set_false_path -hold -from [get_ports {rst_n ctrl_rst_n}]
-# resets: reg_ack falls as either reset asserts, through the synchronizers' asynchronous clear,
-# and that fall is as asynchronous to ctrl_clk as the reset itself
-set_false_path -setup -from [get_ports {rst_n ctrl_rst_n}] -to [get_ports reg_ack]
 
 # register port crossing: request and acknowledge pass two-flop synchronizers and the
 # address and data stay held while they cross, so one core period bounds every path
