@@ -163,6 +163,15 @@ power-bad: power-analysis
 	if $(power_judge) 0.01 $(POWER_MIN_ANNOTATED_PERCENT) none $(POWER_BUILD)/bad/limit.txt \
 		> $(POWER_BUILD)/bad/limit.log 2>&1; then echo "passed a limit of 0.01%"; exit 1; fi; \
 	grep "^failed" $(POWER_BUILD)/bad/limit.log
+	@echo "limit between the standard cells' idle share and the whole block's, which the macros' idle power must exceed:"; \
+	whole=$$(awk '$$1 == "ratio_percent" { print $$2 }' $(POWER_BUILD)/bad/limit.log); \
+	cells=$$(awk '$$1 == "cells_only_ratio_percent" { print $$2 }' $(POWER_BUILD)/bad/limit.log); \
+	[ -n "$$whole" ] && [ -n "$$cells" ] || { echo "no ratios in $(POWER_BUILD)/bad/limit.log"; exit 1; }; \
+	between=$$(echo "$$cells $$whole" | awk '{ printf "%.4f", ($$1 + $$2) / 2 }'); \
+	echo "standard cells alone $$cells%, whole block $$whole%, limit $$between%"; \
+	if $(power_judge) $$between $(POWER_MIN_ANNOTATED_PERCENT) none $(POWER_BUILD)/bad/macros.txt \
+		> $(POWER_BUILD)/bad/macros.log 2>&1; then echo "passed a limit of $$between%"; exit 1; fi; \
+	grep "^failed" $(POWER_BUILD)/bad/macros.log
 	@echo "idle figures with a third of the pins annotated:"; \
 	awk '$$1 == "pins_saif" { third = int($$2 / 3); print $$1, third; missing = $$2 - third; next } \
 		$$1 == "pins_unannotated" { print $$1, $$2 + missing; next } { print }' \

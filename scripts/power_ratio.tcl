@@ -89,14 +89,19 @@ foreach window {full idle} share [list $full_annotated $idle_annotated] {
   }
 }
 
+# idle power of the whole block, macros included, against full-load standard-cell power
 set full_cells [dict get $full cell_total_mw]
 set idle_cells [dict get $idle cell_total_mw]
+set idle_macros [dict get $idle macro_total_mw]
+set idle_block [expr {$idle_cells + $idle_macros}]
 if { $full_cells <= 0 } {
   error "full-load standard-cell power is $full_cells mW"
 }
-set ratio [expr {100.0 * $idle_cells / $full_cells}]
-lappend lines [format "idle / full load, standard cells: %.4f / %.4f mW = %.2f%% (limit %s%%)" \
-  $idle_cells $full_cells $ratio $limit_percent]
+set ratio [expr {100.0 * $idle_block / $full_cells}]
+lappend lines [format "idle, cells and macros / full load, standard cells: (%.4f + %.4f) / %.4f mW = %.2f%% (limit %s%%)" \
+  $idle_cells $idle_macros $full_cells $ratio $limit_percent]
+lappend lines [format "ratio_percent %.4f" $ratio]
+lappend lines [format "cells_only_ratio_percent %.4f" [expr {100.0 * $idle_cells / $full_cells}]]
 if { $ratio > $limit_percent } {
   lappend failures [format "ratio %.2f%% above the limit of %s%%" $ratio $limit_percent]
 }
