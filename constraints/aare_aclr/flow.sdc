@@ -9,3 +9,9 @@ source [file join [file dirname [info script]] ports.sdc]
 
 # scan_en and test_mode stand still in every mode, so no path from them is timed here either
 set_false_path -from [get_ports {scan_en test_mode}]
+
+# The REVISION ECO puts a select ahead of bits 15:0 of the hub's read data register, which
+# costs those paths about 35 ps, so the layout leaves them 40 ps beyond the period.
+for {set bit 0} {$bit < 16} {incr bit} {
+  set_max_delay [expr {$core_period - 40}] -to [get_pins "u_hub.rdata_q\\\[$bit\\\]\$_DFFE_PP_/D"]
+}
