@@ -56,7 +56,7 @@
       "+test=gaps",
       "+test=abort",
       "+test=readout",
-      "+test=bist"
+      "+test=bist +watchdog_us=1500"
     ]
   },
   "spec": "doc/specification.rst",

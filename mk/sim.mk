@@ -21,7 +21,7 @@ TB_RUNS ?= test=workload test=idle test=channels test=alarm \
 	test=reset_transfer test=reset_traffic \
 	test=reset_both,seed=3,verilator+rand+reset+2,verilator+seed+3 \
 	test=reset_both,seed=8,verilator+rand+reset+2,verilator+seed+8 \
-	test=gaps test=abort test=readout test=bist
+	test=gaps test=abort test=readout test=bist,watchdog_us=1500
 TB_PERIOD_NS ?= 0.678
 FOUR_STATE_RUN ?= test=reset_both,seed=3
 

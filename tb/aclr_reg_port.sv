@@ -155,8 +155,18 @@ interface aclr_reg_port (
     seen_wdata = wdata;
   end
 
-  // either reset reaches reg_ack through a synchronizer and two flip-flops,
-  // so reg_ack may stay high for three ctrl_clk edges after an assertion.
+  // rising edges of ctrl_clk at which reg_ack was high while a reset pin was low, or at the
+  // first edge after both rose. It is sampled as a controller clocked on that edge takes it.
+  int          ack_in_reset = 0;
+  bit          reset_at_edge = 1'b0;
+
+  always @(posedge ctrl_clk) begin
+    if ((!rst_n || !ctrl_rst_n || reset_at_edge) && ack !== 1'b0)
+      ack_in_reset++;
+    reset_at_edge = !rst_n || !ctrl_rst_n;
+  end
+
+  // reg_ack is held low from the moment either reset asserts
   always @(negedge ctrl_clk) begin
     if (!rst_n || !ctrl_rst_n || reset_hit) begin
       since_reset = 0;
@@ -169,7 +179,7 @@ interface aclr_reg_port (
     reset_hit = 1'b0;
 
     if (checking) begin
-      if (reset_edges >= 4 && ack !== 1'b0)
+      if (reset_edges >= 1 && ack !== 1'b0)
         error("reg_ack not low during reset");
       if (reset_edges == 0 && since_reset > 0 && ack !== 1'b0 && ack !== 1'b1)
         error("reg_ack unknown");

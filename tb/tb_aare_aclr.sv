@@ -75,6 +75,8 @@ module tb_aare_aclr;
   real ctrl_phase = 2.9713;
   real reset_min = 40.69;
   int watchdog_us = 400;
+  int error_limit = 25;
+  real ctrl_hold = 0.0;
   bit options_ready = 1'b0;
 
   // ports
@@ -144,7 +146,7 @@ module tb_aare_aclr;
   task automatic fail(input string text);
     errors++;
     $display("error %0t, cycle %0d: %s", $realtime, cycle, text);
-    if (errors + port.errors >= 25)
+    if (errors + port.errors >= error_limit)
       finish_run();
   endtask
 
@@ -186,7 +188,14 @@ module tb_aare_aclr;
       forever #(clk_period / 2.0) clk = ~clk;
       begin
         #(ctrl_phase);
-        forever #(ctrl_period / 2.0) ctrl_clk = ~ctrl_clk;
+        forever begin
+          #(ctrl_period / 2.0) ctrl_clk = ~ctrl_clk;
+          // a test stretches one low phase by ctrl_hold to move ctrl_clk against clk
+          if (!ctrl_clk && ctrl_hold > 0.0) begin
+            #(ctrl_hold);
+            ctrl_hold = 0.0;
+          end
+        end
       end
     join_none
   end
@@ -684,13 +693,23 @@ module tb_aare_aclr;
       "idle": test_idle();
       "channels": test_channels();
       "alarm": test_alarm();
-      "reset_transfer": test_reset_transfer();
+      // sign-off takes at most 12 runs, so later tests follow the run of their kind
+      "reset_transfer": begin
+        test_reset_transfer();
+        test_reset_held();
+      end
       "reset_traffic": test_reset_traffic();
       "reset_both": test_reset_both();
       "gaps": test_gaps();
-      "abort": test_abort();
+      "abort": begin
+        test_abort();
+        test_port_rules();
+      end
       "readout": test_readout();
-      "bist": test_bist();
+      "bist": begin
+        test_bist();
+        test_status_edges();
+      end
       default: fail($sformatf("unknown test %s", test));
     endcase
     wait_ctrl(4);

@@ -1216,6 +1216,726 @@ task automatic test_readout();
     fail("irq_done after a refused START");
 endtask
 
+// ends a measurement that a test did not mean to leave running
+task automatic stop_run(input string what);
+  bit seen;
+  write_reg(CONTROL, ABORT);
+  wait_done(40000, seen);
+  finish_measurement(what);
+endtask
+
+// START combined with ABORT or BIST_START in one CONTROL write
+task automatic test_port_rules();
+  logic [31:0] count;
+  logic [31:0] data;
+  bit running_seen;
+  bit seen;
+  int start_cycle;
+
+  bring_up();
+  clear_status();
+
+  // nothing running: ABORT is ignored and START refused
+  read_reg(MEAS_COUNT, count);
+  write_reg(CONTROL, START | ABORT);
+  running_seen = 1'b0;
+  for (int poll = 0; poll < 6; poll++) begin
+    read_reg(STATUS, data);
+    if (data[RUNNING] !== 1'b0 || data[CHECKING] !== 1'b0)
+      running_seen = 1'b1;
+  end
+  if (running_seen)
+    fail("CONTROL 0x5 with nothing running: RUNNING seen, where START with ABORT must start nothing");
+  if (data[REFUSED] !== 1'b1)
+    fail($sformatf("CONTROL 0x5 with nothing running: STATUS %h without REFUSED, where START with ABORT is refused", data));
+  if (data[DONE] !== 1'b0 && !running_seen)
+    fail($sformatf("CONTROL 0x5 with nothing running: STATUS %h with DONE, where ABORT with nothing running is ignored", data));
+  read_reg(MEAS_COUNT, data);
+  if (data !== count)
+    fail($sformatf("CONTROL 0x5 with nothing running: MEAS_COUNT %0d, was %0d, where START with ABORT starts nothing", data, count));
+  if (running_seen)
+    stop_run("CONTROL 0x5 with nothing running");
+  clear_status();
+
+  // nothing running, BIST_START as well: the top's memory test starts alone
+  read_reg(MEAS_COUNT, count);
+  start_cycle = cycle;
+  write_reg(CONTROL, START | ABORT | BIST_START);
+  read_reg(STATUS, data);
+  running_seen = data[RUNNING] === 1'b1 || data[CHECKING] === 1'b1;
+  if (running_seen)
+    fail($sformatf("CONTROL 0xD with nothing running: STATUS %h with RUNNING, where START with ABORT must start nothing", data));
+  if (data[REFUSED] !== 1'b1)
+    fail($sformatf("CONTROL 0xD with nothing running: STATUS %h without REFUSED, where START with ABORT is refused", data));
+  if (data[BIST_BUSY] !== 1'b1) begin
+    fail($sformatf("CONTROL 0xD with nothing running: STATUS %h without BIST_BUSY, where the top's memory test starts as for BIST_START alone", data));
+  end else begin
+    wait_status_clear(BIST_BUSY, 200, "BIST_BUSY after CONTROL 0xD");
+    check_march_cycles("memory test from CONTROL 0xD", cycle - start_cycle);
+    expect_reg(STATUS, 32'h80, 32'h0000_01C7, "CONTROL 0xD: STATUS after its memory test");
+    expect_reg(BIST_RESULT, 32'h0, 32'hFFFF_FFFF, "CONTROL 0xD: top BIST_RESULT");
+    for (int path = 0; path < 4; path++)
+      expect_reg(path_reg(path, P_STATUS), 32'h0, 32'h10,
+                 $sformatf("CONTROL 0xD: path %0d BIST_DONE, where only the top's memory test runs", path));
+  end
+  read_reg(MEAS_COUNT, data);
+  if (data !== count)
+    fail($sformatf("CONTROL 0xD with nothing running: MEAS_COUNT %0d, was %0d, where START with ABORT starts nothing", data, count));
+  if (running_seen)
+    stop_run("CONTROL 0xD with nothing running");
+  clear_status();
+
+  // in a measurement the same write is an abort
+  read_reg(MEAS_COUNT, count);
+  write_reg(CONTROL, START);
+  expect_reg(STATUS, 32'h1, 32'h1, "immediate START ahead of CONTROL 0x5");
+  write_reg(CONTROL, START | ABORT);
+  wait_done(500, seen);
+  if (!seen) begin
+    fail("CONTROL 0x5 in a measurement: no DONE, where ABORT is taken");
+    stop_run("CONTROL 0x5 in a measurement");
+    return;
+  end
+  read_reg(STATUS, data);
+  if (data[DONE] !== 1'b1 || data[RUNNING] !== 1'b0 || data[CHECKING] !== 1'b0 || data[GAP] !== 1'b0 ||
+      data[REFUSED] !== 1'b1)
+    fail($sformatf("CONTROL 0x5 in a measurement: STATUS %h, expected DONE and REFUSED, where ABORT is taken and START refused", data));
+  read_reg(MEAS_COUNT, data);
+  if (data !== count + 32'd1)
+    fail($sformatf("CONTROL 0x5 in a measurement: MEAS_COUNT %0d after %0d, where the START in it is refused", data, count));
+  finish_measurement("CONTROL 0x5 in a measurement");
+endtask
+
+// STATUS at the end of memory tests and measurements, sampled in every core cycle of the end.
+// ctrl_clk runs at exactly twelve core cycles, so each crossing takes the same number of core
+// cycles every time and a sweep step of one core cycle moves a read by exactly one.
+localparam int EDGE_POLLS = 200;
+localparam int KEY_LOW = 4;
+localparam int KEY_HIGH = 35;
+int request_cycle = 0;
+int irq_rises = 0;
+int irq_falls = 0;
+int irq_mark = 0;
+int irq_first = 0;
+int edge_rise [EDGE_POLLS];
+logic [31:0] edge_data [EDGE_POLLS];
+int edge_reads = 0;
+int edge_irq = -1;
+bit edge_pulsed = 1'b0;
+logic [31:0] key_status [KEY_HIGH + 1];
+int key_shift [KEY_HIGH + 1];
+int key_poll [KEY_HIGH + 1];
+
+always @(posedge port.req)
+  request_cycle = cycle;
+
+always @(posedge irq_done) begin
+  if (irq_rises == irq_mark)
+    irq_first = cycle;
+  irq_rises++;
+end
+
+always @(negedge irq_done)
+  irq_falls++;
+
+function automatic string reset_name(input bit core);
+  if (core)
+    return "rst_n";
+  return "ctrl_rst_n";
+endfunction
+
+function automatic bit shows_phase(input logic [31:0] data);
+  return data[RUNNING] === 1'b1 || data[CHECKING] === 1'b1 || data[DONE] === 1'b1;
+endfunction
+
+// a register of each memory that can never read 0xFFFFFFFF when served
+function automatic logic [15:0] memory_probe(input int key);
+  case (key % 3)
+    0: return COEF + 16'(37 * key);
+    1: return MASK_LIMIT + 16'(2 * key + 1);
+    default: return LOG + 16'(4 * key + 3);
+  endcase
+endfunction
+
+function automatic bit near_boundary(input int key);
+  for (int other = key - 3; other <= key + 3; other++)
+    if (other >= KEY_LOW && other <= KEY_HIGH && key_status[other][DONE] !== key_status[key][DONE])
+      return 1'b1;
+  return 1'b0;
+endfunction
+
+// one letter a key: D for DONE, r for RUNNING or CHECKING alone, - for neither
+task automatic show_keys(input string what);
+  string line;
+  line = "";
+  for (int key = KEY_LOW; key <= KEY_HIGH; key++)
+    line = {line, key_status[key][DONE] === 1'b1 ? "D" : shows_phase(key_status[key]) ? "r" : "-"};
+  $display("%s %0d to %0d: %s", what, KEY_LOW, KEY_HIGH, line);
+endtask
+
+// keeps the edges of ctrl_clk clear of those of clk once its period is twelve core cycles
+task automatic lock_ctrl_clk();
+  real half;
+  real phase;
+  ctrl_period = 12.0 * clk_period;
+  repeat (2) @(negedge ctrl_clk);
+  half = clk_period / 2.0;
+  phase = $realtime - half * $floor($realtime / half);
+  if (phase < half / 4.0 || phase > half * 3.0 / 4.0) begin
+    ctrl_hold = half / 2.0;
+    wait (ctrl_hold == 0.0);
+  end
+endtask
+
+// a memory test (path -1 for the top's), then STATUS read back to back from shift core cycles on
+task automatic bist_edge(input int path, input int shift, output int spacing);
+  logic [31:0] data;
+  int reads;
+  int last_rise;
+  string what;
+
+  what = path < 0 ? "top memory test" : $sformatf("path %0d memory test", path);
+  write_reg(STATUS, 32'h80);
+  if (path < 0) begin
+    write_reg(CONTROL, BIST_START);
+  end else begin
+    write_reg(path_reg(path, P_STATUS), 32'h10);
+    write_reg(path_reg(path, P_CONTROL), 32'h1);
+  end
+  if (shift > 0) begin
+    ctrl_hold = real'(shift) * clk_period;
+    wait (ctrl_hold == 0.0);
+  end
+
+  reads = 0;
+  spacing = 0;
+  last_rise = 0;
+  do begin
+    read_reg(STATUS, data);
+    if (reads == 1)
+      spacing = request_cycle - last_rise;
+    else if (reads > 1 && request_cycle - last_rise != spacing)
+      spacing = -1;
+    last_rise = request_cycle;
+    reads++;
+    if (data[BIST_BUSY] !== 1'b1 && data[BIST_DONE] !== 1'b1)
+      fail($sformatf("%s, reads moved by %0d core cycles: read %0d gives STATUS %h, where every read shows BIST_BUSY or BIST_DONE",
+                     what, shift, reads, data));
+  end while (!(data[BIST_DONE] === 1'b1 && data[BIST_BUSY] === 1'b0) && reads < 200);
+  if (reads >= 200)
+    fail($sformatf("%s, reads moved by %0d core cycles: BIST_DONE never seen", what, shift));
+endtask
+
+// every offset of the reads against the test, over one read's spacing
+task automatic bist_sweep(input bit partitions);
+  int spacing;
+  int unused;
+  string what;
+  what = "top memory test";
+  if (partitions)
+    what = "partition memory test";
+  bist_edge(partitions ? 0 : -1, 0, spacing);
+  if (spacing <= 0) begin
+    fail({what, ": STATUS reads not evenly spaced, so the sweep cannot place them"});
+    return;
+  end
+  for (int shift = 1; shift < spacing; shift++)
+    bist_edge(partitions ? shift % 4 : -1, shift, unused);
+  $display("%s: STATUS reads at every offset over %0d core cycles", what, spacing);
+endtask
+
+// a measurement from a scheduled START with STATUS read back to back until DONE, poll number
+// critical being a memory read (kind 1) or an immediate START (kind 2) instead
+task automatic end_case(input int shift, input int kind, input int critical, input string what,
+                        output logic [31:0] result, output bit taken);
+  logic [31:0] data;
+  logic [31:0] count;
+  int t0;
+  int falls;
+  bit started;
+
+  read_reg(MEAS_COUNT, count);
+  irq_mark = irq_rises;
+  falls = irq_falls;
+  done_not_before = 0;
+  if (kind == 2)
+    irq_checks = 1'b0;
+  @(negedge ctrl_clk);
+  t0 = cycle;
+  write_reg(START_AT, index + 32'(400 + shift));
+  write_reg(CONTROL, START | SCHEDULED);
+
+  edge_reads = 0;
+  result = 32'h0;
+  taken = 1'b0;
+  started = 1'b0;
+  forever begin
+    if (edge_reads == critical && kind == 1) begin
+      read_reg(memory_probe(shift), data);
+    end else if (edge_reads == critical && kind == 2) begin
+      write_reg(CONTROL, START);
+      data = 32'h0;
+    end else begin
+      read_reg(STATUS, data);
+    end
+    edge_rise[edge_reads] = request_cycle - t0;
+    edge_data[edge_reads] = data;
+    if (edge_reads == critical)
+      result = data;
+    edge_reads++;
+    if (edge_reads - 1 == critical && kind == 2 && !started) begin
+      read_reg(MEAS_COUNT, data);
+      taken = data == count + 32'd2;
+      if (taken)
+        write_reg(CONTROL, ABORT);
+      started = 1'b1;
+    end else if (edge_reads - 1 != critical && data[DONE] === 1'b1) begin
+      break;
+    end
+    if (edge_reads >= EDGE_POLLS) begin
+      fail({what, ": DONE never seen"});
+      break;
+    end
+  end
+  edge_irq = irq_rises != irq_mark ? irq_first - t0 : -1;
+  edge_pulsed = irq_falls != falls;
+
+  for (int i = 0; i < edge_reads; i++)
+    if (i != critical && !shows_phase(edge_data[i]))
+      fail($sformatf("%s: read %0d, requested %0d core cycles before irq_done rose, gives STATUS %h, where from START to DONE every read shows RUNNING, CHECKING or DONE",
+                     what, i, edge_irq - edge_rise[i], edge_data[i]));
+  finish_measurement(what);
+  irq_checks = 1'b1;
+endtask
+
+// A transfer raised where a STATUS read was raised reaches the hub in the same core cycle, so a
+// memory read or a START there must be refused wherever that read did not show DONE.
+task automatic check_twin(input string what, input logic [31:0] status, input int kind, input logic [15:0] address,
+                          input logic [31:0] result, input logic [31:0] after, input bit taken, input bit pulsed);
+  if (status[DONE] === 1'b1)
+    return;
+  if (kind == 1 && (result !== 32'hFFFF_FFFF || after[REFUSED] !== 1'b1))
+    fail($sformatf("%s: read of 0x%04h returns %h, then STATUS %h, where a STATUS read at that moment gives %h; COEF, MASK and LOG reads are refused until DONE is visible",
+                   what, address, result, after, status));
+  if (kind == 2 && taken)
+    fail($sformatf("%s: START taken, where a STATUS read at that moment gives %h; no START is taken before DONE is visible", what, status));
+  if (kind == 2 && pulsed)
+    fail($sformatf("%s: irq_done pulsed for the DONE of the measurement that had ended", what));
+endtask
+
+// measurement ends moved across the reads, KEY_LOW to KEY_HIGH core cycles from a read's
+// request to the rise of irq_done, then memory reads and STARTs where DONE appears
+task automatic end_sweep();
+  logic [31:0] result;
+  bit taken;
+  bit found;
+  int spacing;
+  int irq_calibrated;
+  int rise_calibrated;
+  int poll;
+  string what;
+
+  write_reg(FRAMES, 32'd1);
+  write_reg(WARMUP, 32'd4);
+  end_case(0, 0, -1, "measurement end, first run", result, taken);
+  spacing = edge_reads > 2 ? edge_rise[1] - edge_rise[0] : -1;
+  for (int i = 2; i < edge_reads; i++)
+    if (edge_rise[i] - edge_rise[i - 1] != spacing)
+      spacing = -1;
+  if (edge_irq < 0 || spacing <= 0) begin
+    fail("measurement end: no irq_done or STATUS reads not evenly spaced, so the sweep cannot place its reads");
+    return;
+  end
+  irq_calibrated = edge_irq;
+  rise_calibrated = edge_rise[0];
+
+  for (int key = KEY_LOW; key <= KEY_HIGH; key++) begin
+    poll = (irq_calibrated - rise_calibrated - key + spacing - 1) / spacing;
+    key_poll[key] = poll;
+    key_shift[key] = key - irq_calibrated + rise_calibrated + poll * spacing;
+    what = $sformatf("measurement end, read %0d core cycles before irq_done", key);
+    end_case(key_shift[key], 0, -1, what, result, taken);
+    if (poll >= edge_reads || edge_irq - edge_rise[poll] != key) begin
+      fail({what, ": the read missed its place, so the sweep cannot be trusted"});
+      key_status[key] = 32'h0;
+    end else begin
+      key_status[key] = edge_data[poll];
+    end
+  end
+
+  show_keys("measurement end, STATUS read by core cycles from request to irq_done,");
+  found = 1'b0;
+  for (int key = KEY_LOW; key <= KEY_HIGH; key++) begin
+    if (!near_boundary(key))
+      continue;
+    found = 1'b1;
+    poll = key_poll[key];
+    what = $sformatf("measurement end, memory read %0d core cycles before irq_done", key);
+    end_case(key_shift[key], 1, poll, what, result, taken);
+    check_twin(what, key_status[key], 1, memory_probe(key_shift[key]), result, edge_data[poll + 1], taken, edge_pulsed);
+    what = $sformatf("measurement end, START %0d core cycles before irq_done", key);
+    end_case(key_shift[key], 2, poll, what, result, taken);
+    check_twin(what, key_status[key], 2, CONTROL, result, 32'h0, taken, edge_pulsed);
+  end
+  if (!found)
+    fail($sformatf("measurement end: DONE appears outside reads %0d to %0d core cycles before irq_done, so the sweep missed it", KEY_LOW, KEY_HIGH));
+endtask
+
+// an immediate START with STATUS read back to back, and 1,500 to 2,000 core cycles in a
+// transfer of kind 0 (STATUS), 1 (memory read) or 2 (START) with ddc_valid low for one core
+// cycle, offset core cycles after its request rose
+task automatic gap_case(input int offset, input int kind, input string what,
+                        output logic [31:0] result, output logic [31:0] after, output bit taken);
+  logic [31:0] data;
+  logic [31:0] count;
+  int start_cycle;
+  int falls;
+  int reads;
+
+  read_reg(MEAS_COUNT, count);
+  falls = irq_falls;
+  done_not_before = 0;
+  if (kind == 2)
+    irq_checks = 1'b0;
+  write_reg(CONTROL, START);
+  start_cycle = cycle;
+  do begin
+    read_reg(STATUS, data);
+    if (!shows_phase(data))
+      fail($sformatf("%s: STATUS %h in the run, where from START to DONE every read shows RUNNING, CHECKING or DONE", what, data));
+  end while (cycle - start_cycle < 1500 + 16 * (offset % 32));
+
+  fork
+    begin
+      @(posedge port.req);
+      repeat (offset) @(posedge clk);
+      gap_cycles = 1;
+    end
+  join_none
+  case (kind)
+    0: read_reg(STATUS, result);
+    1: read_reg(memory_probe(offset), result);
+    default: begin
+      write_reg(CONTROL, START);
+      result = 32'h0;
+    end
+  endcase
+  if (kind == 0 && !shows_phase(result))
+    fail($sformatf("%s: STATUS %h, where from START to DONE every read shows RUNNING, CHECKING or DONE", what, result));
+  taken = 1'b0;
+  if (kind == 2) begin
+    read_reg(MEAS_COUNT, data);
+    taken = data == count + 32'd2;
+    if (taken)
+      write_reg(CONTROL, ABORT);
+  end
+
+  reads = 0;
+  do begin
+    read_reg(STATUS, data);
+    if (reads == 0)
+      after = data;
+    reads++;
+    if (!shows_phase(data))
+      fail($sformatf("%s: STATUS %h after the gap, where from START to DONE every read shows RUNNING, CHECKING or DONE", what, data));
+  end while (data[DONE] !== 1'b1 && reads < 200);
+  if (!taken && data[GAP] !== 1'b1)
+    fail($sformatf("%s: STATUS %h without GAP, so the gap missed the run", what, data));
+  edge_pulsed = irq_falls != falls;
+  finish_measurement(what);
+  irq_checks = 1'b1;
+endtask
+
+task automatic gap_sweep();
+  logic [31:0] result;
+  logic [31:0] after;
+  bit taken;
+  bit found;
+  string what;
+
+  write_reg(FRAMES, 32'd16);
+  for (int offset = KEY_LOW; offset <= KEY_HIGH; offset++) begin
+    what = $sformatf("ddc_valid gap %0d core cycles after a STATUS request", offset);
+    gap_case(offset, 0, what, key_status[offset], after, taken);
+  end
+
+  show_keys("ddc_valid gap, STATUS read by core cycles from request to gap,");
+  found = 1'b0;
+  for (int offset = KEY_LOW; offset <= KEY_HIGH; offset++) begin
+    if (!near_boundary(offset))
+      continue;
+    found = 1'b1;
+    what = $sformatf("ddc_valid gap %0d core cycles after a memory read request", offset);
+    gap_case(offset, 1, what, result, after, taken);
+    check_twin(what, key_status[offset], 1, memory_probe(offset), result, after, taken, edge_pulsed);
+    what = $sformatf("ddc_valid gap %0d core cycles after a START request", offset);
+    gap_case(offset, 2, what, result, after, taken);
+    check_twin(what, key_status[offset], 2, CONTROL, result, after, taken, edge_pulsed);
+  end
+  if (!found)
+    fail($sformatf("ddc_valid gap: DONE appears outside offsets %0d to %0d, so the sweep missed it", KEY_LOW, KEY_HIGH));
+endtask
+
+task automatic test_status_edges();
+  error_limit = 200;
+  bring_up();
+  lock_ctrl_clk();
+  clear_status();
+
+  bist_sweep(1'b0);
+  bist_sweep(1'b1);
+  clear_status();
+
+  end_sweep();
+  gap_sweep();
+endtask
+
+// reset pulses of the minimum length timed from a request's rise, clear of clk edges
+int pulse_state = 0;
+logic pulse_ack = 1'b0;
+logic pulse_req = 1'b0;
+
+task automatic reset_after(input bit core, input real fall);
+  pulse_state = 0;
+  fork
+    begin
+      #(fall * ctrl_period);
+      off_edge();
+      if (core)
+        rst_n = 1'b0;
+      else
+        ctrl_rst_n = 1'b0;
+      pulse_ack = port.ack;
+      pulse_req = port.req;
+      pulse_state = 1;
+      #(reset_min);
+      off_edge();
+      rst_n = 1'b1;
+      ctrl_rst_n = 1'b1;
+      pulse_state = 2;
+    end
+  join_none
+endtask
+
+// reg_ack around a reset on a FRAMES transfer, with reg_req dropped three periods after each
+// reg_ack rise
+int ack_hits_high = 0;
+int ack_hits_pending = 0;
+
+task automatic ack_reset_case(input int number);
+  logic [31:0] value;
+  bit core;
+  bit write;
+  real fall;
+  int counted;
+  int steps;
+  int drop_step;
+  int quiet;
+  string what;
+
+  core = number % 2 == 0;
+  write = (number / 2) % 2 == 1;
+  fall = 1.5 + 0.3 * real'(number);
+  value = 32'h0000_0100 + 32'(number);
+  what = $sformatf("%s %0.2f periods into a write of FRAMES", reset_name(core), fall);
+  if (!write)
+    what = $sformatf("%s %0.2f periods into a read of FRAMES", reset_name(core), fall);
+  counted = port.ack_in_reset;
+  @(negedge ctrl_clk);
+  port.raise(write, FRAMES, write ? value : 32'h0);
+  reset_after(core, fall);
+
+  steps = 0;
+  drop_step = -1;
+  quiet = 0;
+  forever begin
+    @(negedge ctrl_clk);
+    steps++;
+    if (port.req && port.ack === 1'b1 && drop_step < steps)
+      drop_step = steps + 3;
+    if (steps == drop_step)
+      port.drop();
+    quiet = pulse_state == 2 && !port.req && port.ack === 1'b0 ? quiet + 1 : 0;
+    if (quiet >= 6)
+      break;
+    if (steps > 400) begin
+      fail({what, ": no reg_ack after the reset, where a request still high when the resets end is served"});
+      port.drop();
+      wait (pulse_state == 2);
+      break;
+    end
+  end
+  if (core)
+    core_reset_done();
+  expect_reg(ID, 32'h4143_4C52, 32'hFFFF_FFFF, {what, ": the next read"});
+
+  if (port.ack_in_reset != counted)
+    fail($sformatf("%s: reg_ack high at %0d ctrl_clk rising edges, where it stays low while either reset is asserted and until both have ended",
+                   what, port.ack_in_reset - counted));
+  if (pulse_ack === 1'b1)
+    ack_hits_high++;
+  else if (pulse_req === 1'b1)
+    ack_hits_pending++;
+endtask
+
+// CONTROL.START held through a reset until three periods after the first reg_ack rise that
+// follows it
+task automatic held_start(input bit core, input real fall);
+  logic [31:0] first_count;
+  logic [31:0] count;
+  logic [31:0] status;
+  logic last_ack;
+  int rises;
+  int steps;
+  int drop_step;
+  string what;
+
+  what = $sformatf("START held through %s from %0.2f periods after reg_req rose", reset_name(core), fall);
+  read_reg(MEAS_COUNT, first_count);
+  @(negedge ctrl_clk);
+  port.raise(1'b1, CONTROL, START);
+  reset_after(core, fall);
+
+  rises = 0;
+  steps = 0;
+  drop_step = -1;
+  last_ack = port.ack;
+  forever begin
+    @(negedge ctrl_clk);
+    steps++;
+    if (pulse_state == 2 && port.ack === 1'b1 && last_ack !== 1'b1) begin
+      rises++;
+      if (rises == 1)
+        drop_step = steps + 3;
+    end
+    last_ack = port.ack;
+    if (steps == drop_step)
+      port.drop();
+    if (drop_step >= 0 && steps >= drop_step + 24)
+      break;
+    if (steps > 400) begin
+      fail({what, ": no reg_ack after the reset, where a request still high when the resets end is served"});
+      port.drop();
+      wait (pulse_state == 2);
+      break;
+    end
+  end
+  if (core)
+    core_reset_done();
+
+  expect_reg(ID, 32'h4143_4C52, 32'hFFFF_FFFF, {what, ": the next read"});
+  read_reg(MEAS_COUNT, count);
+  read_reg(STATUS, status);
+  if (rises > 1)
+    fail($sformatf("%s: %0d reg_ack pulses after the reset, where a request is acknowledged once", what, rises));
+  if (!core && count !== first_count + 32'd1)
+    fail($sformatf("%s: MEAS_COUNT %0d after %0d, where a write held through ctrl_rst_n is performed once", what, count, first_count));
+  if (core && count > 32'd1)
+    fail($sformatf("%s: MEAS_COUNT %0d after rst_n, where a write held through it is performed at most once", what, count));
+  if (status[REFUSED] !== 1'b0)
+    fail($sformatf("%s: STATUS %h with REFUSED, so the held START was performed twice", what, status));
+  if (status[RUNNING] === 1'b1)
+    stop_run(what);
+  else
+    clear_status();
+endtask
+
+// a FRAMES write cut by ctrl_rst_n, its request dropped in the reset, then a new request
+task automatic dropped_request(input int number);
+  logic [31:0] prior;
+  logic [31:0] old_value;
+  logic [31:0] new_value;
+  logic [31:0] data;
+  logic [31:0] check;
+  logic last_ack;
+  bit new_write;
+  real fall;
+  int delay;
+  int rises;
+  int steps;
+  int drop_step;
+  string what;
+
+  new_write = number % 2 == 1;
+  fall = 1.25 + 0.75 * real'(number / 2);
+  delay = (number / 2) % 4;
+  old_value = 32'h0000_1000 + 32'(number);
+  new_value = 32'h0000_2000 + 32'(number);
+  what = $sformatf("write of FRAMES cut by ctrl_rst_n %0.2f periods in, then a read %0d periods after it", fall, delay);
+  if (new_write)
+    what = $sformatf("write of FRAMES cut by ctrl_rst_n %0.2f periods in, then a write %0d periods after it", fall, delay);
+  read_reg(FRAMES, prior);
+  @(negedge ctrl_clk);
+  port.raise(1'b1, FRAMES, old_value);
+  reset_after(1'b0, fall);
+  wait (pulse_state == 1);
+  repeat (2) @(negedge ctrl_clk);
+  port.drop();
+  wait (pulse_state == 2);
+  repeat (delay + 1) @(negedge ctrl_clk);
+  steps = 0;
+  while (port.ack !== 1'b0 && steps < 100) begin
+    @(negedge ctrl_clk);
+    steps++;
+  end
+
+  port.raise(new_write, FRAMES, new_write ? new_value : 32'h0);
+  rises = 0;
+  steps = 0;
+  drop_step = -1;
+  data = 32'hDEAD_DEAD;
+  last_ack = port.ack;
+  forever begin
+    @(negedge ctrl_clk);
+    steps++;
+    if (port.ack === 1'b1 && last_ack !== 1'b1) begin
+      rises++;
+      if (rises == 1) begin
+        data = port.rdata;
+        port.drop();
+        drop_step = steps;
+      end
+    end
+    last_ack = port.ack;
+    if (drop_step >= 0 && steps >= drop_step + 24)
+      break;
+    if (steps > 400) begin
+      fail({what, ": no reg_ack for the new request"});
+      port.drop();
+      break;
+    end
+  end
+  read_reg(FRAMES, check);
+
+  if (rises > 1)
+    fail($sformatf("%s: %0d reg_ack pulses for the new request, where each request is acknowledged once", what, rises));
+  if (new_write && check !== new_value)
+    fail($sformatf("%s: FRAMES reads %h after the write of %h, where the new request is served with its own data", what, check, new_value));
+  if (!new_write && data !== old_value && data !== prior)
+    fail($sformatf("%s: the read returns %h, neither %h nor %h, where the new request is served with its own data", what, data, prior, old_value));
+  if (!new_write && check !== data)
+    fail($sformatf("%s: the read returns %h and the next %h, where the new request is served with its own data", what, data, check));
+endtask
+
+task automatic test_reset_held();
+  error_limit = 400;
+  bring_up();
+  clear_status();
+
+  for (int number = 0; number < 24; number++)
+    ack_reset_case(number);
+  $display("resets on a transfer: %0d with reg_ack high, %0d with it on its way", ack_hits_high, ack_hits_pending);
+  if (ack_hits_high == 0 || ack_hits_pending == 0)
+    fail("resets on a transfer: the phases missed reg_ack high or on its way");
+
+  for (int step = 0; step < 24; step++)
+    held_start(1'b0, 1.25 + 0.25 * real'(step));
+  for (int step = 0; step < 24; step++)
+    held_start(1'b1, 1.25 + 0.25 * real'(step));
+  for (int number = 0; number < 16; number++)
+    dropped_request(number);
+endtask
+
 // from the request of a memory test to the end of the read that saw it done
 task automatic check_march_cycles(input string what, input int cycles);
   if (cycles < 10 * 256)
