@@ -1,6 +1,6 @@
 diff -ruN a/design.json b/design.json
---- a/design.json	2026-12-26 16:55:22.150859373 +0000
-+++ b/design.json	2026-12-26 18:56:21.013506736 +0000
+--- a/design.json	2026-12-27 18:44:35.731395201 +0000
++++ b/design.json	2026-12-27 18:44:35.742537596 +0000
 @@ -5,6 +5,7 @@
      "rtl/cell_clock_gate.sv",
      "rtl/cell_sync.sv",
@@ -11,7 +11,7 @@ diff -ruN a/design.json b/design.json
      "rtl/mem_rf_128x64.sv",
 diff -ruN a/macros/TIEHIx1_ASAP7_75t_R.v b/macros/TIEHIx1_ASAP7_75t_R.v
 --- a/macros/TIEHIx1_ASAP7_75t_R.v	1970-01-01 00:00:00.000000000 +0000
-+++ b/macros/TIEHIx1_ASAP7_75t_R.v	2026-12-26 16:55:22.159935802 +0000
++++ b/macros/TIEHIx1_ASAP7_75t_R.v	2026-12-27 18:44:35.744518528 +0000
 @@ -0,0 +1,7 @@
 +module TIEHIx1_ASAP7_75t_R (
 +  output H
@@ -22,7 +22,7 @@ diff -ruN a/macros/TIEHIx1_ASAP7_75t_R.v b/macros/TIEHIx1_ASAP7_75t_R.v
 +endmodule
 diff -ruN a/macros/TIELOx1_ASAP7_75t_R.v b/macros/TIELOx1_ASAP7_75t_R.v
 --- a/macros/TIELOx1_ASAP7_75t_R.v	1970-01-01 00:00:00.000000000 +0000
-+++ b/macros/TIELOx1_ASAP7_75t_R.v	2026-12-26 16:55:22.160015141 +0000
++++ b/macros/TIELOx1_ASAP7_75t_R.v	2026-12-27 18:44:35.746031893 +0000
 @@ -0,0 +1,7 @@
 +module TIELOx1_ASAP7_75t_R (
 +  output L
@@ -32,19 +32,19 @@ diff -ruN a/macros/TIELOx1_ASAP7_75t_R.v b/macros/TIELOx1_ASAP7_75t_R.v
 +
 +endmodule
 diff -ruN a/rtl/aare_hub.sv b/rtl/aare_hub.sv
---- a/rtl/aare_hub.sv	2026-12-26 16:55:22.148479369 +0000
-+++ b/rtl/aare_hub.sv	2026-12-26 16:55:31.513180847 +0000
+--- a/rtl/aare_hub.sv	2026-12-27 18:44:35.728209673 +0000
++++ b/rtl/aare_hub.sv	2026-12-27 18:44:44.917478531 +0000
 @@ -106,7 +106,9 @@
    localparam logic [5:0] ADDR_COEF_FILL = 6'h20;
    localparam logic [5:0] ADDR_MASK_FILL_LIMIT = 6'h21;
    localparam logic [5:0] ADDR_MASK_FILL = 6'h22;
 +  localparam logic [5:0] ADDR_REVISION = 6'h23;
    localparam logic [31:0] ID_VALUE = 32'h41434C52;
-+  localparam logic [31:0] REVISION_VALUE = 32'h00000101;
++  localparam logic [31:0] REVISION_VALUE = 32'h00000102;
    localparam logic [31:0] REFUSED_DATA = 32'hFFFFFFFF;
  
    hub_state_t  state;
-@@ -141,6 +143,8 @@
+@@ -142,6 +144,8 @@
    logic [31:0] top_read;
    logic [31:0] status_word;
    logic [3:0]  all_acks;
@@ -53,15 +53,15 @@ diff -ruN a/rtl/aare_hub.sv b/rtl/aare_hub.sv
  
    logic        status_done;
    logic        status_gap;
-@@ -188,6 +192,7 @@
+@@ -191,6 +195,7 @@
  
    // waits and refusals
    assign exec = state == HUB_EXEC;
 +  assign revision_read = exec && kind_top && cmd_addr[5:0] == ADDR_REVISION;
    assign control_start = cmd_wdata[0];
    assign control_bist = cmd_wdata[3];
- 
-@@ -356,6 +361,17 @@
+   assign control_abort = cmd_wdata[2];
+@@ -360,6 +365,17 @@
      end
    end
  
@@ -79,7 +79,7 @@ diff -ruN a/rtl/aare_hub.sv b/rtl/aare_hub.sv
    // read data
    always_comb begin
      case (cmd_addr[5:0])
-@@ -405,6 +421,12 @@
+@@ -409,6 +425,12 @@
          rdata_q <= bus_rdata[bus_path];
        end
      end
@@ -94,7 +94,7 @@ diff -ruN a/rtl/aare_hub.sv b/rtl/aare_hub.sv
    assign rvalid = state == HUB_RESP;
 diff -ruN a/rtl/cell_tie.sv b/rtl/cell_tie.sv
 --- a/rtl/cell_tie.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/cell_tie.sv	2026-12-26 16:55:22.160431060 +0000
++++ b/rtl/cell_tie.sv	2026-12-27 18:44:35.751832992 +0000
 @@ -0,0 +1,18 @@
 +module cell_tie #(
 +  parameter bit VALUE = 1'b0
@@ -115,8 +115,8 @@ diff -ruN a/rtl/cell_tie.sv b/rtl/cell_tie.sv
 +
 +endmodule
 diff -ruN a/tb/tb_aare_aclr.sv b/tb/tb_aare_aclr.sv
---- a/tb/tb_aare_aclr.sv	2026-12-26 16:55:22.150432444 +0000
-+++ b/tb/tb_aare_aclr.sv	2026-12-26 18:56:44.639015604 +0000
+--- a/tb/tb_aare_aclr.sv	2026-12-27 18:44:35.731004539 +0000
++++ b/tb/tb_aare_aclr.sv	2026-12-27 18:44:44.914548922 +0000
 @@ -20,6 +20,7 @@
    localparam logic [15:0] COEF_FILL = 16'h0020;
    localparam logic [15:0] MASK_FILL_LIMIT = 16'h0021;
@@ -131,12 +131,12 @@ diff -ruN a/tb/tb_aare_aclr.sv b/tb/tb_aare_aclr.sv
  
 +  // register values
 +  localparam logic [31:0] ID_VALUE = 32'h4143_4C52;
-+  localparam logic [31:0] REVISION_VALUE = 32'h0000_0101;
++  localparam logic [31:0] REVISION_VALUE = 32'h0000_0102;
 +
    localparam int MAX_STIM = 16384;
    localparam int MAX_LINES = 4096;
  
-@@ -502,7 +507,8 @@
+@@ -511,7 +516,8 @@
  
    // register state after rst_n
    task automatic check_reset_values();
@@ -146,23 +146,21 @@ diff -ruN a/tb/tb_aare_aclr.sv b/tb/tb_aare_aclr.sv
      expect_reg(STATUS, 32'h0, STATUS_BITS, "STATUS after reset");
      expect_reg(FRAMES, 32'd16, 32'hFFFF_FFFF, "FRAMES reset");
      expect_reg(WARMUP, 32'd4, 32'hFFFF_FFFF, "WARMUP reset");
-@@ -690,7 +696,11 @@
-       "gaps": test_gaps();
-       "abort": test_abort();
+@@ -708,8 +714,10 @@
        "readout": test_readout();
--      "bist": test_bist();
-+      "bist": begin
-+        test_bist();
+       "bist": begin
+         test_bist();
 +        revision_checks();
-+      end
+         test_status_edges();
+       end
 +      "revision": test_revision();
        default: fail($sformatf("unknown test %s", test));
      endcase
      wait_ctrl(4);
 diff -ruN a/tb/tb_aare_aclr_tests.svh b/tb/tb_aare_aclr_tests.svh
---- a/tb/tb_aare_aclr_tests.svh	2026-12-26 16:55:22.150527773 +0000
-+++ b/tb/tb_aare_aclr_tests.svh	2026-12-26 18:56:44.639474954 +0000
-@@ -1230,6 +1230,7 @@
+--- a/tb/tb_aare_aclr_tests.svh	2026-12-27 18:44:35.731086182 +0000
++++ b/tb/tb_aare_aclr_tests.svh	2026-12-27 18:44:35.760253397 +0000
+@@ -1950,6 +1950,7 @@
    int start_cycle;
  
    bring_up();
@@ -170,7 +168,7 @@ diff -ruN a/tb/tb_aare_aclr_tests.svh b/tb/tb_aare_aclr_tests.svh
    start_cycle = cycle;
    write_reg(CONTROL, BIST_START);
    expect_reg(STATUS, 32'h40, 32'h40, "BIST_BUSY in the top BIST");
-@@ -1273,3 +1274,104 @@
+@@ -1993,3 +1994,104 @@
    apply_setup();
    measure("after BIST");
  endtask

@@ -1,4 +1,4 @@
-# release 1.1: the REVISION register as an ECO on the top's 1.0 routed database
+# the REVISION register as an ECO on the base top's routed database
 # The ECO adds its cells in free sites, reroutes the nets that it touches, and the flow's final
 # report then extracts it and writes its netlist, DEF and SPEF, and the GDS with the partition's.
 
@@ -10,7 +10,7 @@ ECO_START = $(call pnr_results,aare_aclr)/$(ECO_START_STAGE)
 ECO_LAYOUT_FILES = flow/scripts/eco_revision.tcl flow/aare_aclr/fastroute.tcl tools/eco_checks.tcl mk/eco.mk
 
 # value and names as the patched RTL gives them
-ECO_REVISION ?= 0x0101
+ECO_REVISION ?= 0x0102
 ECO_TIE_NAME ?= u_hub.g_revision\[%d\].u_revision_tie.g_cell.u_tie
 ECO_VT ?= L
 # the select sits on the read data's late paths
@@ -23,7 +23,7 @@ ECO_ACCESS_LAYERS ?= M1 V1 M2
 ECO_ACCESS_REACH ?= 0.0
 ECO_FILL_CELLS := $(foreach vt,R L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
 
-# the flow's final steps on the ECO's database, with the 1.0 partition's views
+# the flow's final steps on the ECO's database, with the partition's views
 eco_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/aare_aclr/config.mk \
   WORK_HOME=$(abspath $(ECO_PNR)) \
@@ -98,9 +98,9 @@ eco-report:
 	  done; \
 	done
 
-# release 1.1's views of the ECO'd top; the partition's files are 1.0's, and their checksums must
+# the released views of the ECO'd top; the partition's files are the base hand-off's, and their checksums must
 # equal those of the files that the ECO's sign-off read
-ECO_HANDOFF_DIR = $(HANDOFF_DIR)/release-1.1
+ECO_HANDOFF_DIR = $(HANDOFF_DIR)/release-1.2
 ECO_IR_SUMMARY ?= $(ECO_BUILD)/checks/ir-drop/summary.txt
 ECO_GRID_SETTINGS = GRID_SUPPLY=$(IR_SUPPLY) GRID_LIMIT=$(IR_LIMIT) GRID_LOAD_SCALE=$(IR_LOAD_SCALE) \
   GRID_TOP_SHARE=$(IR_TOP_SHARE) GRID_PARTITION_SHARE=$(IR_PATH_SHARE) \
@@ -117,12 +117,12 @@ eco-handoff:
 	@rm -f $(ECO_HANDOFF_DIR)/partition.sha256; \
 	for pair in $(ECO_PARTITION_FILES); do \
 	  handed=$(HANDOFF_DIR)/aclr_path/$${pair%%:*}; built=$(call pnr_results,aclr_path)/$${pair##*:}; \
-	  test -f $$handed || { echo "no $$handed in 1.0's hand-off"; exit 1; }; \
+	  test -f $$handed || { echo "no $$handed in the base hand-off"; exit 1; }; \
 	  a=$$(sha256sum < $$handed | cut -d' ' -f1); b=$$(sha256sum < $$built | cut -d' ' -f1); \
 	  echo "$$a  aclr_path/$${pair%%:*}" >> $(ECO_HANDOFF_DIR)/partition.sha256; \
 	  [ "$$a" = "$$b" ] || { echo "$$handed differs from $$built, which the ECO's sign-off read"; exit 1; }; \
 	done; \
-	echo "the partition's hand-off files are 1.0's: $$(wc -l < $(ECO_HANDOFF_DIR)/partition.sha256) files equal by checksum"
+	echo "the partition's hand-off files are the base hand-off's: $$(wc -l < $(ECO_HANDOFF_DIR)/partition.sha256) files equal by checksum"
 	@ls -l $(ECO_HANDOFF_DIR)/aare_aclr
 
 # continuous integration: the ECO on the top that CI routes, its timing and its proof, the

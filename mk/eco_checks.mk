@@ -1,4 +1,4 @@
-# own checks on the ECO'd top of release 1.1 with 1.0's partition
+# own checks on the ECO'd top with the partition
 
 ECO_CHECKS_DIR ?= $(ECO_BUILD)/checks
 ECO_OWN_CHECKS := eco-check-layout eco-hier-checks eco-scan-sim eco-power-ratio eco-ir-drop eco-ir-signoff \
@@ -43,7 +43,7 @@ eco_bench_vars = TB_RTL='$(ECO_TB_RTL)' TB_SOURCES='$(ECO_TB_SOURCES)' \
 
 # idle-to-full power ratio
 # The windows come from the patched RTL bench, and the gate-level bench is built from the
-# patched testbench too, so that both print the same windows. The gate-level bench keeps 1.0's
+# patched testbench too, so that both print the same windows. The gate-level bench keeps the base
 # memory models, because its cell models already hold the tie cells that the copy adds.
 eco_power_vars = POWER_BUILD=$(ECO_CHECKS_DIR)/power-ratio POWER_TOP_RESULTS=$(ECO_RESULTS) \
 	POWER_RTL_FILES='$(wildcard $(ECO_SRC)/rtl/*.sv)' \
@@ -53,7 +53,7 @@ eco-power-ratio: eco-layout-present eco-src-present
 	@$(MAKE) --no-print-directory power-ratio $(eco_power_vars)
 
 # own IR drop on the workload activity of eco-power-ratio
-# The ECO's final step writes no SDC. Its 6_1_fill.sdc is 1.0's final one, copied.
+# The ECO's final step writes no SDC. Its 6_1_fill.sdc is the base top's final one, copied.
 ECO_IR_SAIF ?= $(ECO_CHECKS_DIR)/power-ratio/activity/workload.saif
 eco_ir_vars = IR_DIR=$(ECO_CHECKS_DIR)/ir-drop IR_TOP_RESULTS=$(ECO_RESULTS) IR_TOP_SDC=$(ECO_RESULTS)/6_1_fill.sdc \
 	IR_SAIF=$(ECO_IR_SAIF)

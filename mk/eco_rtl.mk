@@ -1,4 +1,4 @@
-# release 1.1 as a patch on the frozen rtl, bench and design description of 1.0
+# the released top as a patch on the base rtl, bench and design description
 
 ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
@@ -76,7 +76,7 @@ eco-bench: $(ECO_TB_BINARY)
 	echo "all runs: $$(echo "$$(date +%s.%N) - $$total_start" | bc) s"; \
 	exit $$failed
 
-# the revision run must fail on the 1.0 rtl, which reads 0 at 0x0023, and on a copy whose
+# the revision run must fail on the base rtl, which reads 0 at 0x0023, and on a copy whose
 # REVISION holds another value; these short runs are in the simulator of sim.mk's bad checks,
 # because a Verilator build of the bench takes some 15 minutes
 ECO_BAD := $(ECO_TB)/bad
@@ -95,9 +95,9 @@ endef
 
 eco-bench-bad: $(ECO_STAMP) $(ECO_DESIGN)
 	@rm -rf $(ECO_BAD)
-	$(call eco_bad_run,release_1.0,$(TB_RTL))
+	$(call eco_bad_run,base,$(TB_RTL))
 	@mkdir -p $(ECO_BAD)/value
-	@sed "s/REVISION_VALUE = 32'h00000101;/REVISION_VALUE = 32'h00000102;/" $(ECO_SRC)/rtl/aare_hub.sv > $(ECO_BAD)/value/aare_hub.sv
+	@sed "s/REVISION_VALUE = 32'h00000102;/REVISION_VALUE = 32'h00000103;/" $(ECO_SRC)/rtl/aare_hub.sv > $(ECO_BAD)/value/aare_hub.sv
 	@if cmp -s $(ECO_SRC)/rtl/aare_hub.sv $(ECO_BAD)/value/aare_hub.sv; then \
 		echo "the value of REVISION was not found in $(ECO_SRC)/rtl/aare_hub.sv"; exit 1; fi
 	$(call eco_bad_run,value,$(patsubst $(ECO_SRC)/rtl/aare_hub.sv,$(ECO_BAD)/value/aare_hub.sv,$(ECO_TB_RTL)))

@@ -1,8 +1,8 @@
-# the whole sign-off of both levels and of release 1.1 from a clean checkout, outside CI: the
+# the whole sign-off of both levels and of the ECO'd top from a clean checkout, outside CI: the
 # layout of both levels and the ECO on the top, the sign-off of the partition and then of both
 # tops, which are built and judged on the partition's views and report, the project's own
 # checks on the final layouts with their failing inputs, the metal-only change on the ECO'd top
-# and the hand-off views of 1.0 and 1.1
+# and the hand-off views of the base and the ECO'd top
 
 SIGNOFF_DIR ?= $(BUILD)/signoff
 SIGNOFF_THREADS ?= 4
@@ -36,11 +36,11 @@ signoff-own: signoff-layout
 # after the other at 12 threads: side by side at 5 threads each, with the ECO's power check
 # beside them, the second top was stopped by the kernel for memory on the machine's 47 GB, and
 # one top alone at 14 threads took 65 min and at most 22 GB (memory sampled each minute).
-# The IR drop reads the power check's workload activity, so the power checks of 1.0 and then of
+# The IR drop reads the power check's workload activity, so the power checks of the base and then of
 # the ECO form one lane and the other own checks another; the hand-off comes last. Each part's
 # make runs serially, so no file is built by two jobs at once, such as the RTL bench that both
 # power windows need. The power, IR drop and four-state parts then give their checks the
-# failing inputs, and the other lane ends with the metal-only change of release 1.1 and its
+# failing inputs, and the other lane ends with the metal-only change of the ECO'd top and its
 # frozen check.
 SIGNOFF_PART_DIR ?= $(BUILD)/signoff-parts
 SIGNOFF_LAYOUT_THREADS ?= 14
@@ -79,7 +79,7 @@ signoff-part-aclr_path: signoff-part-layout
 signoff-part-aare_aclr: signoff-part-aclr_path
 	@$(call run_part,aare_aclr,$(call signoff_part_run,aare_aclr,$(SIGNOFF_TOP_THREADS)),$(SIGNOFF_PART_DIR))
 
-# the ECO'd top after 1.0's, on the same partition report
+# the ECO'd top after the base top, on the same partition report
 signoff-part-aare_aclr_eco: signoff-part-aare_aclr
 	@$(call run_part,aare_aclr_eco,$(call signoff_part_run,aare_aclr_eco,$(SIGNOFF_TOP_THREADS)),$(SIGNOFF_PART_DIR))
 

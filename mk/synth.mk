@@ -273,7 +273,7 @@ part_summary = failed=""; first=""; last=""; \
 # Four parts run side by side at thread counts that sum to 15: the design, testbench,
 # coverage and mutant checks of each level, which take the longest, the flow from the model
 # tests and lint through synthesis, its proof, the layout of both levels with its checks and
-# release 1.1's ECO on the routed top, and the RTL bench of release 1.1's patched copy.
+# the REVISION ECO on the routed top, and the RTL bench of the patched copy.
 # Each part's make runs serially, so its threads stay as pinned.
 CI_PART_DIR := $(CI_DIR)/parts
 CI_BENCH_THREADS ?= 5
@@ -293,9 +293,9 @@ ci-part-bench-aare_aclr:
 	@$(call run_part,bench-aare_aclr,$(MAKE) --no-print-directory -j1 bench-signoff-top \
 		TOOL_THREADS=$(CI_BENCH_THREADS),$(CI_PART_DIR)); exit $$status
 
-# the RTL bench of release 1.1's patched copy, every run and the revision run, and then the
-# failing inputs of 1.0's bench in the four-state simulator: an unreset register and each
-# broken invariant. The corrupted expected value (bench-bad) needs 1.0's bench built in
+# the RTL bench of the patched copy, every run and the revision run, and then the failing
+# inputs of the base bench in the four-state simulator: an unreset register and each
+# broken invariant. The corrupted expected value (bench-bad) needs the base bench built in
 # Verilator, about 14 minutes more, and runs in make signoff only.
 ci-part-bench-eco:
 	@$(call run_part,bench-eco,$(MAKE) --no-print-directory -j1 eco-bench bench-four-state-bad bench-invariants-bad \

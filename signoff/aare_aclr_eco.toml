@@ -1,5 +1,5 @@
-# release 1.1: the top after the REVISION ECO on its 1.0 routed database, judged against the
-# patched RTL and its synthesis, and against the 1.0 layout for what the ECO must leave alone
+# the released top: the REVISION ECO on the base top's routed database, judged against the
+# patched RTL and its synthesis, and against the base layout for what the ECO must leave alone
 include = ["signoff/aare_aclr.limits.toml", "signoff/aare_aclr.bumps.toml", "signoff/aare_aclr.coverage.toml",
   "signoff/aare_aclr.common.toml"]
 design = "build/eco/design.json"
