@@ -7,7 +7,7 @@ reason = "a partition reports misalignment only when a coefficient mark meets a 
 
 [[coverage.exclude]]
 module = "aare_hub"
-text = ["if ((bist_busy_prev && !bist_busy && |bist_result) || |(stat_bist_fail & ~bist_fail_prev)) begin"]
+text = ["if (bist_failed) begin"]
 reason = "a memory test fails only on a faulty macro; the macro models have no faults and the interface has no way to inject one"
 
 [[coverage.exclude]]

@@ -15,3 +15,8 @@ set_false_path -from [get_ports {scan_en test_mode}]
 for {set bit 0} {$bit < 16} {incr bit} {
   set_max_delay [expr {$core_period - 40}] -to [get_pins "u_hub.rdata_q\\\[$bit\\\]\$_DFFE_PP_/D"]
 }
+
+# Flat timing across the hierarchy takes its reference among the partitions' registers too, and
+# there the interrupt outputs read some 55 ps less than the top alone reads them, so the layout
+# gives them 60 ps more of the outside budget.
+set_output_delay {*}$core_outside -max 400 [get_ports {irq_done irq_alarm*}]
