@@ -124,24 +124,27 @@ Power
 
 Power is given at SS, 0.63 V and 100 C, from the gate-level runs
 ``workload`` (full load) and ``idle`` of the testbench on the final netlists
-with their extraction. The memory macros enter with their Liberty power,
-which the kit gives at the typical corner only.
+with their extraction, for release 1.2's base top (``runs/14-register-port-repair.rst``).
+The memory macros enter with their Liberty power, which the kit gives at the
+typical corner only, so every figure with macros in it is an estimate.
 
 ========================  ==========  ========
 mW                        full load   idle
 ========================  ==========  ========
 each partition's cells    80.9        6.68
-the top's cells           12.8        9.97
+the top's cells           13.6        10.5
 60 memory macros          311.8       7.73
-whole design              648.1       44.4
+whole design              648.8       45.0
 ========================  ==========  ========
 
-Idle power of the standard cells is 10.91% of their full-load power (36.68
-of 336.33 mW), against the specification's limit of 15%. Sign-off counts
-more: it adds the specification's macro draws (3 mW for a 256x128 SRAM,
-2 mW for a 256x64 SRAM and 1.5 mW for a register file) to the macros'
-Liberty power, and reads 181.2 mW for a partition (101.2 mW of it in
-macros) and 776.2 mW for the die. The grid is sized for that load.
+Idle power of the whole block, macros included, is 13.34% of full-load
+standard-cell power ((37.23 + 7.73) / 337.06 mW), against the
+specification's limit of 15%. It is an estimate, as the macros' part rests
+on typical-only views. Sign-off counts more: it adds the specification's
+macro draws (3 mW for a 256x128 SRAM, 2 mW for a 256x64 SRAM and 1.5 mW for
+a register file) to the macros' Liberty power, and in release 1.0 read
+181.2 mW for a partition (101.2 mW of it in macros) and 776.2 mW for the
+die. The grid is sized for that load.
 
 Static IR drop
 --------------
@@ -219,40 +222,51 @@ The top's sign-off and the flat timing read the same partition views as the
 hand-off: sign-off reads the three Liberty views and the LEF of the final
 partition, and the flat timing reads both netlists with their extraction.
 
-Release 1.1
------------
+Releases
+--------
 
-Release 1.1 adds the read-only REVISION register at top address 0x0023
-(Aare-ACLR interface, top registers). It reads 0x00000101 in release 1.1
-and 0 in release 1.0, where the address is unlisted, so firmware and
-production test tell the two builds apart with one read. ID reads
-0x41434C52 in both.
+The REVISION register at top address 0x0023 (Aare-ACLR interface, top
+registers) tells the builds apart with one read: 0x00000102 in release 1.2,
+0x00000101 in release 1.1, and 0 in release 1.0, where the address is
+unlisted. ID reads 0x41434C52 in every build.
 
-The change was made as an ECO on the top's routed 1.0 database. The
-partition and its views are those of release 1.0, and so are the top's
-outline, pins, clock tree and power grid. The ECO added 64 cells in free
-sites, took out two inverters of the read mux, moved no cell of 1.0, and
-routed only the nets that it rewired and the few whose metal lay over a new
-cell's pin. Each of bits 15:0 of REVISION comes from its own tie cell, with
-a tie of the other value placed beside it, so a later metal-only ECO can set
-any bit without a base-layer change.
+Release 1.2 repairs the top's register port and status logic. Firmware sees
+these changes:
+
+- A CONTROL write with START and ABORT, with nothing running, now starts
+  nothing and sets REFUSED.
+- STATUS shows RUNNING, CHECKING or DONE in every read from START to DONE,
+  and BIST_BUSY or BIST_DONE in every read during and after a memory test.
+  No START, COEF, MASK or LOG access is taken before DONE shows.
+- ctrl_rst_n alone no longer clears the register crossing. A write that the
+  hub took before it is acknowledged after it and is not performed again.
+- reg_ack falls as soon as either reset is asserted, asynchronously to
+  ctrl_clk. A controller treats that fall as it treats the reset itself.
+
+The top was laid out again from the repaired RTL, with the same floorplan,
+pins, bumps and power grid, and the REVISION register was then added by the
+same ECO as in release 1.1: 64 cells in free sites, no cell of the base top
+moved, and each of bits 15:0 from its own tie cell with a tie of the other
+value beside it, so a later metal-only ECO can set any bit without a
+base-layer change. The partition is unchanged.
 
 =======================  =====================================================
-hand-off file            release 1.1
+hand-off file            release 1.2
 =======================  =====================================================
-aare_aclr.gds            new, from the ECO'd top, with the 1.0 partition
+aare_aclr.gds            new, from the ECO'd top, with the partition
 aare_aclr.v              new
-aare_aclr.spef           new, extracted again after the ECO
-sdc/MODE.sdc             written again from the ECO'd top; the constraints are
-                         those of 1.0
-grid.txt                 written again, with the ECO's sign-off drop
+aare_aclr.spef           new
+sdc/MODE.sdc             written again from the ECO'd top
+grid.txt                 written again, with the ECO'd top's sign-off drop
 bumps.toml               unchanged
-aclr_path.*              unchanged: the 1.0 files, equal by checksum
+aclr_path.*              unchanged: the partition's layout equals that of
+                         releases 1.0 and 1.1 by DEF checksum, and the
+                         files equal those that the top's sign-off read
                          (``partition.sha256`` beside them)
 =======================  =====================================================
 
-``make signoff`` writes release 1.1's views of the top to
-``build/handoff/release-1.1/aare_aclr`` beside those of 1.0.
+``make signoff`` writes release 1.2's views of the top to
+``build/handoff/release-1.2/aare_aclr`` beside those of the base top.
 
 Estimates
 ---------
