@@ -84,7 +84,7 @@ address           name             access  fields
 0x0020            COEF_FILL        W       15:0 value, 18:16 tap t, 19 all taps: the value is written into tap t (or every tap) of every branch; a tap above 4 without bit 19 writes nothing
 0x0021            MASK_FILL_LIMIT  RW      31:0 limit for MASK_FILL; reset 0
 0x0022            MASK_FILL        W       3:0 segment, 4 enable: every mask entry gets MASK_FILL_LIMIT, as it stood when the fill started, with this segment and enable
-0x0023            REVISION         RO      15:8 major, 7:0 minor; 0x00000101 in release 1.1, 0 in release 1.0 (unlisted there)
+0x0023            REVISION         RO      15:8 major, 7:0 minor; 0x00000102 in release 1.2, 0x00000101 in release 1.1, 0 in release 1.0 (unlisted there)
 0x2000+n          COEF_n           RW      15:0 prototype coefficient h[n], n = 0 to 5119
 0x4000+2e         MASK_LIMIT_e     RW      31:0 limit L of mask entry e = 0 to 511
 0x4001+2e         MASK_SEG_e       RW      3:0 segment, 4 enable
