@@ -204,3 +204,56 @@ share and the whole block's, fails as it must; the earlier ones (a limit of
 file) fail as before. The gate-level bench of that run was built before the
 new tests were folded into the runs of their kind, which changes only the
 bench's dispatch, not the ``workload`` and ``idle`` runs that it simulates.
+
+Sign-off
+--------
+
+The sign-off runs were made one at a time by hand on the build folder of
+the layouts above, not by one ``make signoff``.
+
+- The partition, ``signoff run signoff/aclr_path.toml --release`` on
+  95028a6 (its inputs equal those of 3417bf0), 8 threads, beside a CI run
+  and the ECO'd top's run: SIGNOFF PASS, 29 passed, in 2 h 10 min. Setup
+  +19.5 ps at SS, hold +6.8 ps at FF, record 20 of 20, coverage 100% of
+  lines and branches, mutants 30 of 30 and 18 of 20 in control logic, IR
+  2.82 mV (0.45%), power 181.2 mW. A first attempt stopped at the design
+  check, as sign-off takes at most 12 runs of the bench and the tests had
+  been added as three runs of their own; they were folded into the runs
+  of their kind. A second attempt was lost with the shell that started it.
+- The ECO'd top, ``signoff run signoff/aare_aclr_eco.toml --record`` on
+  3417bf0, 10 threads. ``--record`` renews the ECO'd top's rows of
+  ``runs/signoff.csv``, since the new layout moved its setup slack by more
+  than the record check's 2% of the period (+17.6 to about +25 ps), and
+  the command can't record and apply the release bars in one run.
+  The run had not ended when this record was written, 2 h in, beside the
+  partition's run and a CI run for its first 70 minutes. These checks had
+  ended and passed: size, design, equiv, structure, crossings (8 of 8),
+  parasitics, electrical, slack (63 of 63: setup +24.9 ps at SS in func
+  and mbist, +282.0 ps in shift, hold +14.4 ps at FF), corners, lvs, bench
+  (16 of 16), exceptions, clocks, constrained, sdc and coverage (6 of 6).
+  ``frozen`` failed, 5 of 7 items:
+
+  ::
+
+      fail placement: 2 changes: _38583_ (removed), _38643_ (removed)
+      fail listed: 2 frozen.except names that match no change: _38552_, _38570_
+
+  The configuration's exceptions named release 1.0's two read-mux
+  inverters; on the repaired top the ECO replaces those of bits 7 and 9.
+  With the names fixed (dd08086), ``--only frozen,goals`` passes frozen 7 of
+  7 and the goals it measures: cells_moved 0, cells_added 48 (the 16 spare
+  ties have no connection and are not counted), cells_removed 2 and
+  nets_rerouted 86. The run's gatesim, mutants, power, IR, DRC, goals and
+  record checks had not ended, so ``runs/signoff.csv`` is not renewed.
+- The base top's whole sign-off was not run.
+- The four-state run (``make bench-four-state``, ``reset_both`` with seed 3)
+  passed on the repaired RTL: no control output unknown after reset.
+
+CI on a clean clone of 95028a6, with an empty HOME, ran 68 minutes beside
+the two sign-off runs. The bench and mutant parts passed at both levels
+(mutants 2 of 2 items at each), the four-state and invariant failing
+inputs were caught, and two items failed, both fixed in 3417bf0: flat
+timing (above) and a coverage exclusion whose text named the hub's old
+fail condition. On 3417bf0 the flow part then passed in 24 min 55 s and
+the top's coverage check passed 6 of 6; the other parts were not run again,
+as 3417bf0 changed neither the RTL nor the bench.

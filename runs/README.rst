@@ -315,3 +315,60 @@ reached or the figure was not taken.
      - 0
      - 33,298 logic
      - 7,104 (sign-off)
+   * - `register port and status repair <14-register-port-repair.rst>`_
+     - 95028a6
+     - aclr_path
+     - GDS, whole sign-off with the release bars: PASS (layout equal by
+       checksum to release 1.1's)
+     - +19.5 (sign-off)
+     - 0
+     - +6.8 (FF, sign-off)
+     - 
+     - 0
+     - 81,943 logic
+     - 15,076 (sign-off)
+   * - `register port and status repair <14-register-port-repair.rst>`_
+     - c866504
+     - aare_aclr (base)
+     - GDS; the ECO's touched endpoints at +3.1 ps, under its 10 ps margin
+     - +17.2
+     - 0
+     - +13.4 (FF)
+     - 
+     - 0
+     - 33,301 synthesized
+     - 
+   * - `register port and status repair <14-register-port-repair.rst>`_
+     - 95028a6
+     - aare_aclr (base)
+     - GDS; CI's flat timing -3.8 ps on irq_alarm[1]
+     - +32.3
+     - 0
+     - +12.2 (FF)
+     - 
+     - 0
+     - 
+     - 
+   * - `register port and status repair <14-register-port-repair.rst>`_
+     - 3417bf0
+     - aare_aclr (base)
+     - GDS; flat timing +16.2 ps setup, +14.4 ps hold
+     - +23.6
+     - 0
+     - +14.5 (FF)
+     - 
+     - 0
+     - 
+     - 
+   * - `register port and status repair <14-register-port-repair.rst>`_
+     - 3417bf0
+     - aare_aclr (ECO)
+     - ECO to GDS; whole sign-off not ended: 16 checks passed, frozen
+       failed on release 1.0's inverter names (fixed in dd08086)
+     - +24.9 (sign-off)
+     - 0
+     - +14.4 (FF, sign-off)
+     - 
+     - 0
+     - 
+     - 
