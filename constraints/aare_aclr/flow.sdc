@@ -20,3 +20,15 @@ for {set bit 0} {$bit < 16} {incr bit} {
 # there the interrupt outputs read some 55 ps less than the top alone reads them, so the layout
 # gives them 60 ps more of the outside budget.
 set_output_delay {*}$core_outside -max 400 [get_ports {irq_done irq_alarm*}]
+
+# Before routing, the tree's estimates clock the DDC input registers later against the ports'
+# reference than the routed tree does: in the flow's own timer the median hold slack of their
+# inputs at the fast corner read +9.5 ps after the tree and +36.9 ps routed, and their setup
+# slack at the slow corner +56.2 and +8.9 ps. Hold repair padded them for hold that routing gave
+# back, until setup failed. Up to routing, the layout takes their hold 25 ps easier; the routed
+# repair reads these constraints again with ::ddc_hold_relief at 0 and repairs them in full
+# (flow/aare_aclr/route_post.tcl).
+if {![info exists ::ddc_hold_relief]} {
+  set ::ddc_hold_relief 25
+}
+set_input_delay {*}$core_outside -min $::ddc_hold_relief [get_ports {ddc_valid ddc*_data*}]

@@ -90,5 +90,8 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/aare_aclr/layer_rc.tcl
 # repair on the extracted routed design
 # It reads setup about 11 ps better than the final report's extraction of the same layout, so
 # it aims 26 ps above the period. Hold aims at 12 ps.
+# Ahead of it the constraints are read again, so that the ports are timed from the routed tree
+# and the DDC inputs' hold in full.
+export ROUTED_PRE_TCL = $(FLOW_DIR)/aare_aclr/route_post.tcl
 export ROUTED_SETUP_MARGIN ?= 26
 export ROUTED_HOLD_MARGIN ?= 12
