@@ -53,10 +53,12 @@ module aare_resets (
   // leaves both halves running, so a request that the hub has taken is not handed over again.
   assign cross_ctrl_rst_n = core_pipe_ctrl[1];
 
-  // the port takes a request once both resets have ended; reg_ack is also held low from the
-  // moment either reset asserts, through the synchronizers' asynchronous clear
+  // The port takes a request once both resets have ended. reg_ack is held low from the moment
+  // the port's own reset asserts, through its synchronizer's asynchronous clear. The core reset
+  // reaches the port only through the two flops behind its synchronizer, so under rst_n alone
+  // reg_ack changes at ctrl_clk edges only, while the controller runs on.
   assign port_ready = core_pipe_ctrl[1] & ctrl_pipe_ctrl[1];
-  assign port_ack_open = port_ready & core_sync_ctrl & ctrl_sync_ctrl;
+  assign port_ack_open = port_ready & ctrl_sync_ctrl;
 
   // partition reset registers
   always_ff @(posedge clk) begin

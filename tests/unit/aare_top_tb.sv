@@ -78,6 +78,30 @@ module aare_top_tb;
     next_index = ddc_on ? next_index + 32'd1 : 32'd0;
   end
 
+  // The register port's outputs change only at ctrl_clk rising edges while the controller runs,
+  // so under ctrl_rst_n high, rst_n alone included. Only the port's own reset clears reg_ack
+  // between edges.
+  realtime last_ctrl_rise = 0;
+  always @(posedge ctrl_clk) last_ctrl_rise = $realtime;
+  always @(reg_ack or reg_rdata) begin
+    if (ctrl_rst_n === 1'b1 && $realtime != last_ctrl_rise)
+      fail($sformatf("reg_ack %b or reg_rdata changed %0t ps after a ctrl_clk rising edge, with ctrl_rst_n high",
+                     reg_ack, $realtime - last_ctrl_rise));
+  end
+
+  // the broken input "ack": reg_ack gated by rst_n's synchronizer output, as before the repair
+  bit old_ack_gate = 1'b0;
+  always @(old_ack_gate or u_dut.u_resets.port_ready or u_dut.u_resets.core_sync_ctrl or
+           u_dut.u_resets.ctrl_sync_ctrl) begin
+    if (old_ack_gate)
+      force u_dut.u_regport.port_ack_open = u_dut.u_resets.port_ready & u_dut.u_resets.core_sync_ctrl &
+                                            u_dut.u_resets.ctrl_sync_ctrl;
+  end
+
+  // rising edges of ctrl_clk since rst_n fell
+  int core_reset_edges = 0;
+  always @(posedge ctrl_clk) core_reset_edges = rst_n ? 0 : core_reset_edges + 1;
+
   // helpers
 
   task automatic fail(input string what);
@@ -511,7 +535,8 @@ module aare_top_tb;
   // A write held through a reset is performed once. ctrl_rst_n alone leaves the crossing running,
   // so every accept of the transfer counts. rst_n clears the hub and the crossing, and the hub may
   // still take the old transfer while the reset crosses into the core, so accepts are counted from
-  // the moment the core is held.
+  // the moment the core is held. reg_ack is low from the port reset's assertion; under rst_n alone
+  // it is low from the second ctrl_clk rising edge of the reset, and is sampled at falling edges.
   task automatic reset_during_write(input bit core, input int offset, input int length_ps,
                                     output int accepts, output bit acked_in_reset);
     int wait_count;
@@ -545,8 +570,14 @@ module aare_top_tb;
       begin
         #1;
         while (!rst_n || !ctrl_rst_n) begin
-          if (reg_ack) reset_acked = 1;
+          if (reg_ack && !core) reset_acked = 1;
           #100;
+        end
+      end
+      begin
+        while (!rst_n || !ctrl_rst_n) begin
+          @(negedge ctrl_clk);
+          if (reg_ack && core && core_reset_edges >= 2) reset_acked = 1;
         end
       end
     join_none
@@ -565,6 +596,38 @@ module aare_top_tb;
     if ($test$plusargs("trace")) $display("END %0t accepts %0d", $time, reset_accepts);
     accepts = reset_accepts;
     acked_in_reset = reset_acked;
+  endtask
+
+  // rst_n alone while reg_ack is high, eighth eighths of a period after a ctrl_clk rising edge,
+  // with the request held: reg_ack is high at most up to the reset's second rising edge, and
+  // changes only at edges (the port monitor above)
+  task automatic reset_on_ack(input int eighth);
+    int wait_count = 0;
+    @(posedge ctrl_clk);
+    #1;
+    reg_req = 1'b1;
+    reg_we = 1'b1;
+    reg_addr = 16'h0003;
+    reg_wdata = 32'd20 + 32'(eighth);
+    do begin
+      @(posedge ctrl_clk);
+      wait_count++;
+    end while (!reg_ack && wait_count < 5000);
+    if (!reg_ack) fail("no acknowledge before the reset");
+    #(eighth * CTRL_HALF / 4);
+    rst_n = 1'b0;
+    repeat (5) begin
+      @(negedge ctrl_clk);
+      if (reg_ack && core_reset_edges >= 2)
+        fail($sformatf("reg_ack high after rising edge %0d of rst_n alone", core_reset_edges));
+    end
+    reg_req = 1'b0;
+    @(posedge ctrl_clk);
+    #1;
+    rst_n = 1'b1;
+    ctrl_ticks(8);
+    if (reg_ack) fail("reg_ack after rst_n with the request dropped in it");
+    check_reg(16'h0003, 32'd16, "rst_n restores FRAMES");
   endtask
 
   task automatic test_resets();
@@ -617,6 +680,8 @@ module aare_top_tb;
       expect_value(128'(data), 128'h41434C52, $sformatf("first access after %s reset", core ? "core" : "port"));
     end
     check_reg(16'h0003, 32'd16, "core reset restores FRAMES");
+
+    for (int eighth = 1; eighth < 8; eighth++) reset_on_ack(eighth);
   endtask
 
   // the shortest reset that never replays a transfer
@@ -624,15 +689,23 @@ module aare_top_tb;
     int accepts;
     bit acked;
     int bad;
+    int twice;
+    int early;
     for (int quarters = 4; quarters <= 20; quarters++) begin
       for (int core = 0; core < 2; core++) begin
         bad = 0;
+        twice = 0;
+        early = 0;
         for (int offset = 0; offset < 8 * 2 * CTRL_HALF; offset += 257) begin
           reset_during_write(core[0], offset, quarters * CTRL_HALF / 2, accepts, acked);
           if (accepts != 1 || acked) bad++;
+          if (accepts > 1) twice++;
+          if (accepts == 0) early++;
         end
-        $display("SWEEP %s reset of %0d.%02d ctrl_clk periods: %0d bad of %0d", core ? "core" : "port", quarters / 4,
-                 25 * (quarters % 4), bad, 8 * 2 * CTRL_HALF / 257 + 1);
+        // twice: the held write taken again after the hub had taken it in the reset; early:
+        // acknowledged for the hub's take before its reset, and not taken after it
+        $display("SWEEP %s reset of %0d.%02d ctrl_clk periods: %0d bad of %0d (%0d taken twice, %0d acknowledged before the reset)",
+                 core ? "core" : "port", quarters / 4, 25 * (quarters % 4), bad, 8 * 2 * CTRL_HALF / 257 + 1, twice, early);
       end
     end
   endtask
@@ -669,6 +742,13 @@ module aare_top_tb;
         if (accepts != 1 || acked) fail($sformatf("%0d transfers after a port reset at %0d", accepts, offset));
       end
       disable old_clear;
+    end
+    // reg_ack gated by rst_n's synchronizer output, as before the repair, falls between edges
+    if (broken == "ack") begin
+      old_ack_gate = 1'b1;
+      for (int eighth = 1; eighth < 8; eighth++) reset_on_ack(eighth);
+      old_ack_gate = 1'b0;
+      release u_dut.u_regport.port_ack_open;
     end
     test_registers();
     test_fills();
