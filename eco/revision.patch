@@ -1,6 +1,6 @@
 diff -ruN a/design.json b/design.json
---- a/design.json	2026-12-27 18:44:35.731395201 +0000
-+++ b/design.json	2026-12-27 18:44:35.742537596 +0000
+--- a/design.json	2026-12-28 01:11:46.652519529 +0000
++++ b/design.json	2026-12-28 01:11:46.699059251 +0000
 @@ -5,6 +5,7 @@
      "rtl/cell_clock_gate.sv",
      "rtl/cell_sync.sv",
@@ -11,7 +11,7 @@ diff -ruN a/design.json b/design.json
      "rtl/mem_rf_128x64.sv",
 diff -ruN a/macros/TIEHIx1_ASAP7_75t_R.v b/macros/TIEHIx1_ASAP7_75t_R.v
 --- a/macros/TIEHIx1_ASAP7_75t_R.v	1970-01-01 00:00:00.000000000 +0000
-+++ b/macros/TIEHIx1_ASAP7_75t_R.v	2026-12-27 18:44:35.744518528 +0000
++++ b/macros/TIEHIx1_ASAP7_75t_R.v	2026-12-28 01:11:46.699346730 +0000
 @@ -0,0 +1,7 @@
 +module TIEHIx1_ASAP7_75t_R (
 +  output H
@@ -22,7 +22,7 @@ diff -ruN a/macros/TIEHIx1_ASAP7_75t_R.v b/macros/TIEHIx1_ASAP7_75t_R.v
 +endmodule
 diff -ruN a/macros/TIELOx1_ASAP7_75t_R.v b/macros/TIELOx1_ASAP7_75t_R.v
 --- a/macros/TIELOx1_ASAP7_75t_R.v	1970-01-01 00:00:00.000000000 +0000
-+++ b/macros/TIELOx1_ASAP7_75t_R.v	2026-12-27 18:44:35.746031893 +0000
++++ b/macros/TIELOx1_ASAP7_75t_R.v	2026-12-28 01:11:46.699459291 +0000
 @@ -0,0 +1,7 @@
 +module TIELOx1_ASAP7_75t_R (
 +  output L
@@ -32,8 +32,8 @@ diff -ruN a/macros/TIELOx1_ASAP7_75t_R.v b/macros/TIELOx1_ASAP7_75t_R.v
 +
 +endmodule
 diff -ruN a/rtl/aare_hub.sv b/rtl/aare_hub.sv
---- a/rtl/aare_hub.sv	2026-12-27 18:44:35.728209673 +0000
-+++ b/rtl/aare_hub.sv	2026-12-27 18:44:44.917478531 +0000
+--- a/rtl/aare_hub.sv	2026-12-28 01:11:46.667182114 +0000
++++ b/rtl/aare_hub.sv	2026-12-28 01:11:46.699668123 +0000
 @@ -106,7 +106,9 @@
    localparam logic [5:0] ADDR_COEF_FILL = 6'h20;
    localparam logic [5:0] ADDR_MASK_FILL_LIMIT = 6'h21;
@@ -94,7 +94,7 @@ diff -ruN a/rtl/aare_hub.sv b/rtl/aare_hub.sv
    assign rvalid = state == HUB_RESP;
 diff -ruN a/rtl/cell_tie.sv b/rtl/cell_tie.sv
 --- a/rtl/cell_tie.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/cell_tie.sv	2026-12-27 18:44:35.751832992 +0000
++++ b/rtl/cell_tie.sv	2026-12-28 01:11:46.699907472 +0000
 @@ -0,0 +1,18 @@
 +module cell_tie #(
 +  parameter bit VALUE = 1'b0
@@ -115,8 +115,8 @@ diff -ruN a/rtl/cell_tie.sv b/rtl/cell_tie.sv
 +
 +endmodule
 diff -ruN a/tb/tb_aare_aclr.sv b/tb/tb_aare_aclr.sv
---- a/tb/tb_aare_aclr.sv	2026-12-27 18:44:35.731004539 +0000
-+++ b/tb/tb_aare_aclr.sv	2026-12-27 18:44:44.914548922 +0000
+--- a/tb/tb_aare_aclr.sv	2026-12-28 01:11:46.681062872 +0000
++++ b/tb/tb_aare_aclr.sv	2026-12-28 01:11:46.700101566 +0000
 @@ -20,6 +20,7 @@
    localparam logic [15:0] COEF_FILL = 16'h0020;
    localparam logic [15:0] MASK_FILL_LIMIT = 16'h0021;
@@ -158,9 +158,9 @@ diff -ruN a/tb/tb_aare_aclr.sv b/tb/tb_aare_aclr.sv
      endcase
      wait_ctrl(4);
 diff -ruN a/tb/tb_aare_aclr_tests.svh b/tb/tb_aare_aclr_tests.svh
---- a/tb/tb_aare_aclr_tests.svh	2026-12-27 18:44:35.731086182 +0000
-+++ b/tb/tb_aare_aclr_tests.svh	2026-12-27 18:44:35.760253397 +0000
-@@ -1950,6 +1950,7 @@
+--- a/tb/tb_aare_aclr_tests.svh	2026-12-28 01:11:46.693177197 +0000
++++ b/tb/tb_aare_aclr_tests.svh	2026-12-28 01:11:46.700469356 +0000
+@@ -2057,6 +2057,7 @@
    int start_cycle;
  
    bring_up();
@@ -168,7 +168,7 @@ diff -ruN a/tb/tb_aare_aclr_tests.svh b/tb/tb_aare_aclr_tests.svh
    start_cycle = cycle;
    write_reg(CONTROL, BIST_START);
    expect_reg(STATUS, 32'h40, 32'h40, "BIST_BUSY in the top BIST");
-@@ -1993,3 +1994,104 @@
+@@ -2100,3 +2101,104 @@
    apply_setup();
    measure("after BIST");
  endtask

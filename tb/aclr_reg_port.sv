@@ -155,18 +155,39 @@ interface aclr_reg_port (
     seen_wdata = wdata;
   end
 
-  // rising edges of ctrl_clk at which reg_ack was high while a reset pin was low, or at the
-  // first edge after both rose. It is sampled as a controller clocked on that edge takes it.
+  // rising edges of ctrl_clk at which reg_ack was high while ctrl_rst_n was low, from the third
+  // edge of rst_n alone on, or at the first edge after both rose. It is sampled as a controller
+  // clocked on that edge takes it. core_edges counts the rising edges since rst_n fell, this one
+  // included: under rst_n alone reg_ack may stay high up to the second, for a transfer that the
+  // hub performed before its reset.
   int          ack_in_reset = 0;
+  int          core_edges = 0;
   bit          reset_at_edge = 1'b0;
 
   always @(posedge ctrl_clk) begin
-    if ((!rst_n || !ctrl_rst_n || reset_at_edge) && ack !== 1'b0)
+    core_edges = rst_n ? 0 : core_edges + 1;
+    if ((!ctrl_rst_n || core_edges >= 3 || (rst_n && reset_at_edge)) && ack !== 1'b0)
       ack_in_reset++;
     reset_at_edge = !rst_n || !ctrl_rst_n;
   end
 
-  // reg_ack is held low from the moment either reset asserts
+  // The port's outputs change only at ctrl_clk rising edges while the controller runs, so while
+  // ctrl_rst_n is high, under rst_n alone too: only the port's own reset clears reg_ack between
+  // edges. A change is taken as at the edge up to edge_window after it.
+  realtime     last_rise = 0.0;
+  realtime     edge_window = 0.5;
+
+  always @(posedge ctrl_clk)
+    last_rise = $realtime;
+
+  always @(ack or rdata) begin
+    if (checking && ctrl_rst_n === 1'b1 && $realtime > 0.0 && $realtime - last_rise > edge_window)
+      error($sformatf("reg_ack %b or reg_rdata changed %0.3f ns after a ctrl_clk rising edge, with ctrl_rst_n high",
+                      ack, $realtime - last_rise));
+  end
+
+  // reg_ack is held low from the moment ctrl_rst_n asserts, and from the second rising edge of
+  // rst_n alone
   always @(negedge ctrl_clk) begin
     if (!rst_n || !ctrl_rst_n || reset_hit) begin
       since_reset = 0;
@@ -179,7 +200,7 @@ interface aclr_reg_port (
     reset_hit = 1'b0;
 
     if (checking) begin
-      if (reset_edges >= 1 && ack !== 1'b0)
+      if (((!ctrl_rst_n && reset_edges >= 1) || core_edges >= 2) && ack !== 1'b0)
         error("reg_ack not low during reset");
       if (reset_edges == 0 && since_reset > 0 && ack !== 1'b0 && ack !== 1'b1)
         error("reg_ack unknown");

@@ -1732,6 +1732,7 @@ task automatic ack_reset_case(input int number);
   int drop_step;
   int quiet;
   string what;
+  logic [31:0] prior;
 
   core = number % 2 == 0;
   write = (number / 2) % 2 == 1;
@@ -1740,6 +1741,7 @@ task automatic ack_reset_case(input int number);
   what = $sformatf("%s %0.2f periods into a write of FRAMES", reset_name(core), fall);
   if (!write)
     what = $sformatf("%s %0.2f periods into a read of FRAMES", reset_name(core), fall);
+  read_reg(FRAMES, prior);
   counted = port.ack_in_reset;
   @(negedge ctrl_clk);
   port.raise(write, FRAMES, write ? value : 32'h0);
@@ -1751,6 +1753,10 @@ task automatic ack_reset_case(input int number);
   forever begin
     @(negedge ctrl_clk);
     steps++;
+    // reg_ack in the first edges of rst_n alone belongs to the read that the hub performed
+    if (core && !write && pulse_state == 1 && port.ack === 1'b1 && port.rdata !== prior)
+      fail($sformatf("%s: reg_ack in the reset with reg_rdata %h, where only the read of %h that the hub performed before its reset is acknowledged",
+                     what, port.rdata, prior));
     if (port.req && port.ack === 1'b1 && drop_step < steps)
       drop_step = steps + 3;
     if (steps == drop_step)
@@ -1770,7 +1776,7 @@ task automatic ack_reset_case(input int number);
   expect_reg(ID, 32'h4143_4C52, 32'hFFFF_FFFF, {what, ": the next read"});
 
   if (port.ack_in_reset != counted)
-    fail($sformatf("%s: reg_ack high at %0d ctrl_clk rising edges, where it stays low while either reset is asserted and until both have ended",
+    fail($sformatf("%s: reg_ack high at %0d ctrl_clk rising edges, where it is low while ctrl_rst_n is asserted, from the third edge of rst_n alone and at the first edge after both have ended",
                    what, port.ack_in_reset - counted));
   if (pulse_ack === 1'b1)
     ack_hits_high++;
@@ -1917,6 +1923,104 @@ task automatic dropped_request(input int number);
     fail($sformatf("%s: the read returns %h and the next %h, where the new request is served with its own data", what, data, check));
 endtask
 
+// rst_n alone falls while reg_ack is high, between two ctrl_clk rising edges, eighth (0 to 7)
+// eighths of a period after one and clear of clk edges. The controller runs on and holds
+// reg_req for 8 periods after reg_ack rises. reg_ack changes only at ctrl_clk edges (the port
+// monitor), is low from the second rising edge of the reset on, and while high carries the
+// transfer that the hub performed.
+int core_ack_edges_high = 0;
+
+task automatic core_reset_on_ack(input int number);
+  logic [31:0] value;
+  logic [31:0] prior;
+  logic [31:0] check;
+  bit write;
+  int eighth;
+  int steps;
+  int ack_step;
+  int edges;
+  int rises;
+  logic last_ack;
+  bit high_seen;
+  string what;
+
+  write = number % 2 == 1;
+  eighth = number / 2;
+  value = 32'h0000_0200 + 32'(number);
+  what = $sformatf("rst_n alone %0d/8 of a period after a ctrl_clk edge while reg_ack is high, on a %s of FRAMES",
+                   eighth, write ? "write" : "read");
+  write_reg(FRAMES, 32'h0000_0300 + 32'(number));
+  read_reg(FRAMES, prior);
+  @(negedge ctrl_clk);
+  port.raise(write, FRAMES, write ? value : 32'h0);
+  steps = 0;
+  while (port.ack !== 1'b1 && steps < 100) begin
+    @(negedge ctrl_clk);
+    steps++;
+  end
+  if (port.ack !== 1'b1)
+    fail({what, ": no reg_ack"});
+  ack_step = 0;
+  pulse_state = 0;
+  fork
+    begin
+      @(posedge ctrl_clk);
+      #(real'(eighth) * ctrl_period / 8.0);
+      off_edge();
+      rst_n = 1'b0;
+      pulse_state = 1;
+      #(reset_min);
+      off_edge();
+      rst_n = 1'b1;
+      pulse_state = 2;
+    end
+  join_none
+
+  edges = 0;
+  rises = 0;
+  high_seen = 1'b0;
+  last_ack = port.ack;
+  steps = 0;
+  forever begin
+    @(negedge ctrl_clk);
+    steps++;
+    ack_step++;
+    if (ack_step == 8)
+      port.drop();
+    if (pulse_state == 1) begin
+      edges = port.core_edges;
+      if (port.ack === 1'b1) begin
+        if (edges >= 2)
+          fail($sformatf("%s: reg_ack high after the reset's rising edge %0d, where it is low from the second", what, edges));
+        else
+          high_seen = 1'b1;
+        if (port.rdata !== (write ? 32'h0 : prior))
+          fail($sformatf("%s: reg_ack in the reset with reg_rdata %h, where it carries the transfer that the hub performed",
+                         what, port.rdata));
+      end
+    end
+    if (pulse_state == 2 && port.ack === 1'b1 && last_ack !== 1'b1)
+      rises++;
+    last_ack = port.ack;
+    if (pulse_state == 2 && !port.req && steps > 24)
+      break;
+    if (steps > 400) begin
+      fail({what, ": the case did not end"});
+      port.drop();
+      wait (pulse_state == 2);
+      break;
+    end
+  end
+  core_reset_done();
+  if (high_seen)
+    core_ack_edges_high++;
+  if (rises != 0)
+    fail($sformatf("%s: %0d reg_ack rises after the reset, where the request fell before the port was ready", what, rises));
+  read_reg(FRAMES, check);
+  if (check !== 32'd16)
+    fail($sformatf("%s: FRAMES %h after the reset, where rst_n restores 16", what, check));
+endtask
+
 task automatic test_reset_held();
   error_limit = 400;
   bring_up();
@@ -1934,6 +2038,9 @@ task automatic test_reset_held();
     held_start(1'b1, 1.25 + 0.25 * real'(step));
   for (int number = 0; number < 16; number++)
     dropped_request(number);
+  for (int number = 0; number < 16; number++)
+    core_reset_on_ack(number);
+  $display("rst_n alone on a high reg_ack: high at the first edges of the reset in %0d of 16", core_ack_edges_high);
 endtask
 
 // from the request of a memory test to the end of the read that saw it done
