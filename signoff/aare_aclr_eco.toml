@@ -12,11 +12,11 @@ gds = "build/eco/pnr/aare_aclr/results/asap7/aare_aclr/base/6_final.gds"
 [frozen]
 start = "build/pnr/aare_aclr/results/asap7/aare_aclr/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["_38583_", "_38643_"]
-reason = "the read mux of bits 7 and 9 ends in an inverter (_38583_, _38643_) that only their register reads; each gives way to the OAI22 select that takes its input"
 
-# the ECO's plan (eco_plan.txt beside the ECO layout): 64 cells, 2 inverters out, 74 nets
-# rewired and 71 more whose metal lies over a new cell's pin; fillers are not counted
+# the ECO's plan (eco_plan.txt beside the ECO layout): 64 cells, no cell of the base top
+# removed (no bit's read mux ends in an inverter that only its register reads, which the ECO
+# would fold into its select), 74 nets rewired and 42 more whose metal lies over a new cell's
+# pin; fillers are not counted
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -27,7 +27,7 @@ max = 64
 
 [[goal]]
 figure = "cells_removed"
-max = 2
+max = 0
 
 [[goal]]
 figure = "nets_rerouted"
