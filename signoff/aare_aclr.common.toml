@@ -75,7 +75,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 scheme = "reset"
 from = ["rst_n", "ctrl_rst_n"]
 modes = ["func", "mbist"]
-reason = "asynchronous reset inputs, asserted at once and released through cell_reset_sync and two more flops, rst_n in both domains and ctrl_rst_n in its own"
+reason = "asynchronous reset inputs, asserted at once and released through cell_reset_sync and two more flops, rst_n in both domains and ctrl_rst_n in its own; only the output of ctrl_rst_n's synchronizer also gates reg_ack, the port's own reset"
 
 # resets while shifting: the flops behind the synchronizers are on scan chains
 [[crossing]]
