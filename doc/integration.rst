@@ -95,10 +95,10 @@ Each reset must be held low for at least 5 ctrl_clk periods (40.7 ns). The
 limit comes from rst_n, which clears both halves of the register crossing.
 The register port's own test, in zero-delay simulation over 254 phases of the
 two clocks with a write held through the reset, found 3 periods of rst_n
-enough and 2.75 periods too short (in 3 phases the hub took the held write
+enough and 2.75 periods too short (in 4 phases the hub took the held write
 twice after the reset). ctrl_rst_n alone clears no state of the crossing, and
-the same test found every length from 1 period without a replayed transfer. One period more lets a synchronizer
-resolve, and one more is margin.
+the same test found every length from 1 period without a replayed transfer.
+One period more lets a synchronizer resolve, and one more is margin.
 
 Power grid
 ----------
@@ -240,8 +240,13 @@ these changes:
   No START, COEF, MASK or LOG access is taken before DONE shows.
 - ctrl_rst_n alone no longer clears the register crossing. A write that the
   hub took before it is acknowledged after it and is not performed again.
-- reg_ack falls as soon as either reset is asserted, asynchronously to
-  ctrl_clk. A controller treats that fall as it treats the reset itself.
+- ctrl_rst_n, the port's own reset, clears reg_ack as soon as it is
+  asserted, asynchronously to ctrl_clk; a controller treats that fall as it
+  treats its own reset. Under rst_n alone the port changes only at ctrl_clk
+  edges, so a controller that runs on samples it as usual: reg_ack falls at
+  the second rising edge after the assertion at the latest, and an
+  acknowledge before it is that of a transfer the hub performed
+  (Aare-ACLR interface, Register port).
 
 The top was laid out again from the repaired RTL, with the same floorplan,
 pins, bumps and power grid, and the REVISION register was then added by the

@@ -46,14 +46,30 @@ handed the write to the register hub, which then performs it whatever
 Requests are served one at a time, in order, so a read after a write to the
 same address returns the written value.
 
-``reg_ack`` falls as soon as either reset is asserted, asynchronously to
-``ctrl_clk`` like the reset itself, and stays low until both resets have
-ended. No request is taken while either reset is asserted. A request that is
-still high when the resets end is then served, once: after ``ctrl_rst_n``
-alone, a write that the register hub took before the reset is acknowledged
-after it without being performed again. ``rst_n`` clears the hub and both
-halves of the crossing, so a request still high when it ends is served as a
-new one.
+Each reset reaches the port's logic through its synchronizer and two
+flip-flops in ``ctrl_clk``. Counting the first ``ctrl_clk`` rising edge after
+a reset's assertion as edge 1, the port samples a request at edges 1 and 2,
+takes none from edge 3 on, and takes the next once both resets have ended.
+Where the assertion comes within a flip-flop's setup time of edge 1, each of
+these edges and those below may be one edge later.
+
+- ``ctrl_rst_n``, the port's own reset, clears ``reg_ack`` as soon as it is
+  asserted, asynchronously to ``ctrl_clk`` like the reset itself. A request
+  taken at edge 1 or 2, or one in flight, is performed, and if it is still
+  high when the resets end it is acknowledged then, once: a write that the
+  register hub took before the reset is not performed again.
+- ``rst_n`` alone leaves the controller running, and the port's outputs then
+  change only at ``ctrl_clk`` rising edges. ``reg_ack`` falls at edge 2 at
+  the latest, so a controller clocked on the rising edge sees it low from
+  edge 3 on. At edges 1 and 2 it may see ``reg_ack`` high only for a
+  transfer that the register hub performed before its reset, and a read
+  then carries the value from before the reset. ``rst_n`` clears the hub and
+  both halves of the crossing, so any other transfer, a request taken at
+  edge 1 or 2 among them, ends without an acknowledge, and a request still
+  high when the resets end is served as a new one.
+
+``reg_ack`` then stays low until both resets have ended and the port takes a
+request again.
 
 Register map
 ------------

@@ -295,18 +295,35 @@ asserted asynchronously. ``rst_n`` is synchronized by ``cell_reset_sync`` in
 both domains and ``ctrl_rst_n`` in its own, and each synchronizer output
 passes two more flip-flops without asynchronous reset in the receiving domain
 before it is used as a synchronous reset. A register never sees a reset edge
-that is not aligned with its own clock. Only ``reg_ack`` is gated by the
-synchronizer outputs themselves, so it falls as soon as either reset is
-asserted.
+that is not aligned with its own clock. Only ``reg_ack`` is gated by a
+synchronizer output itself, that of ``ctrl_rst_n``, so it falls as soon as
+the port's own reset is asserted. ``rst_n`` reaches the register port only
+through the two flip-flops behind its synchronizer in ``ctrl_clk``, so under
+``rst_n`` alone the port's outputs change only at ``ctrl_clk`` rising edges
+while the controller runs on.
+
+Counting the first ``ctrl_clk`` rising edge after a reset's assertion as
+edge 1, the port samples a request at edges 1 and 2 and takes none from
+edge 3 on, until both resets have ended. Under ``rst_n`` alone ``reg_ack``
+falls at edge 2 at the latest: a controller clocked on the rising edge may
+see it high at edges 1 and 2, only for a transfer that the register hub
+performed before its reset, and sees it low from edge 3 on. Where the
+assertion comes within a flip-flop's setup time of edge 1, each of these
+edges may be one edge later.
 
 ============  ==============================================================
 reset         effect
 ============  ==============================================================
 rst_n         every core register to its reset value, a measurement ended
               without ``irq_done``, both halves of the register crossing
-              cleared, ``reg_ack`` held low. SRAM contents are kept.
-ctrl_rst_n    ``reg_ack`` held low and no new request taken. Both halves of
-              the crossing go on, so a transfer in flight is completed and
+              cleared at edge 3, ``reg_ack`` low after edge 2 and no request
+              taken from edge 3. A transfer not acknowledged by then, one
+              taken at edge 1 or 2 among them, ends without an acknowledge,
+              and its request, if still high when the resets end, is served
+              as a new one. SRAM contents are kept.
+ctrl_rst_n    ``reg_ack`` low from the assertion and no request taken from
+              edge 3. Both halves of the crossing go on, so a transfer in
+              flight, one taken at edge 1 or 2 among them, is completed and
               acknowledged once the resets have ended. The core, a running
               measurement and the core registers go on unchanged.
 ============  ==============================================================
