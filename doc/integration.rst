@@ -4,9 +4,10 @@ Aare-ACLR integration notes
 These notes give what chip integration needs beyond the ports and registers
 of the interface document (Aare-ACLR interface): the outline and pins, the
 clocks and resets as seen from outside, the power grid and the hand-off
-views. Figures that come from a layout are those of the final run of release
-1.0, ``make signoff`` on commit 8df74b5, whose record is in the run records;
-release 1.1 changes the top as its own section says.
+views. Every figure that comes from a layout or a run is one of release
+1.2's final run, ``make signoff`` on a clean checkout of commit e30737f
+(run records, release 1.2's reg_ack repair and final run). The partition's
+layout there equals that of releases 1.0 and 1.1 by DEF checksum.
 
 Floorplan
 ---------
@@ -124,7 +125,7 @@ Power
 
 Power is given at SS, 0.63 V and 100 C, from the gate-level runs
 ``workload`` (full load) and ``idle`` of the testbench on the final netlists
-with their extraction, for release 1.2's base top (``runs/14-register-port-repair.rst``).
+with their extraction, for the base top (``make power-ratio``).
 The memory macros enter with their Liberty power, which the kit gives at the
 typical corner only, so every figure with macros in it is an estimate.
 
@@ -132,19 +133,19 @@ typical corner only, so every figure with macros in it is an estimate.
 mW                        full load   idle
 ========================  ==========  ========
 each partition's cells    80.9        6.68
-the top's cells           13.6        10.5
+the top's cells           13.4        10.3
 60 memory macros          311.8       7.73
-whole design              648.8       45.0
+whole design              648.6       44.8
 ========================  ==========  ========
 
-Idle power of the whole block, macros included, is 13.34% of full-load
-standard-cell power ((37.23 + 7.73) / 337.06 mW), against the
+Idle power of the whole block, macros included, is 13.30% of full-load
+standard-cell power ((37.06 + 7.73) / 336.88 mW), against the
 specification's limit of 15%. It is an estimate, as the macros' part rests
 on typical-only views. Sign-off counts more: it adds the specification's
 macro draws (3 mW for a 256x128 SRAM, 2 mW for a 256x64 SRAM and 1.5 mW for
-a register file) to the macros' Liberty power, and in release 1.0 read
-181.2 mW for a partition (101.2 mW of it in macros) and 776.2 mW for the
-die. The grid is sized for that load.
+a register file) to the macros' Liberty power, and reads 181.2 mW for a
+partition (101.2 mW of it in macros) and 776.7 mW for the die. The grid is
+sized for that load.
 
 Static IR drop
 --------------
@@ -156,8 +157,8 @@ the partition's own run, and it feeds the partition from its pins.
 =========  ===========  ===========  ======
 level      VDD          VSS          share
 =========  ===========  ===========  ======
-aare_aclr  3.95 mV      4.23 mV      1.8%
-           (0.63%)      (0.67%)
+aare_aclr  4.71 mV      4.07 mV      1.8%
+           (0.75%)      (0.65%)
 aclr_path  2.00 mV      2.82 mV      0.6%
            (0.32%)      (0.45%)
 =========  ===========  ===========  ======
@@ -170,12 +171,12 @@ from the two runs' voltage files (``make ir-signoff``, maps in
 ========  ====  ==========  ================  ================
 instance  rail  top (mV)    total (mV, %)     at 1.25x (mV, %)
 ========  ====  ==========  ================  ================
-u_path0   VDD   1.30        3.30  0.52%       4.13  0.66%
-u_path0   VSS   1.41        4.24  0.67%       5.29  0.84%
-u_path1   VDD   1.30        3.31  0.52%       4.13  0.66%
+u_path0   VDD   1.31        3.31  0.52%       4.13  0.66%
+u_path0   VSS   1.42        4.24  0.67%       5.30  0.84%
+u_path1   VDD   1.31        3.31  0.52%       4.13  0.66%
 u_path1   VSS   1.40        4.22  0.67%       5.28  0.84%
-u_path2   VDD   1.30        3.30  0.52%       4.13  0.65%
-u_path2   VSS   1.33        4.16  0.66%       5.20  0.83%
+u_path2   VDD   1.30        3.30  0.52%       4.12  0.65%
+u_path2   VSS   1.33        4.16  0.66%       5.20  0.82%
 u_path3   VDD   1.29        3.29  0.52%       4.12  0.65%
 u_path3   VSS   1.35        4.17  0.66%       5.22  0.83%
 ========  ====  ==========  ================  ================
@@ -284,8 +285,8 @@ Some figures rest on views rather than on the whole design:
   draws, at every corner.
 - The top's own sign-off times each partition by its Liberty view and sinks
   its current at its supply pins. Flat timing across the hierarchy reads the
-  partition's netlist and extraction instead. On the final layouts it read
-  setup at SS +16.2 ps and hold at FF +14.4 ps, where the top alone read
-  +17.6 ps and +14.3 ps.
+  partition's netlist and extraction instead. On the base top's final
+  layout it read setup at SS +16.2 ps and hold at FF +12.4 ps, where the
+  top's sign-off alone read +27.5 ps and +11.4 ps.
 - The IR drop of an instance adds two analyses, each with ideal sources at
   the boundary between the levels.

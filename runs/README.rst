@@ -372,3 +372,69 @@ reached or the figure was not taken.
      - 0
      - 
      - 
+   * - `reg_ack repair and final run: first <15-reg-ack-and-final-run.rst>`_
+     - 2f489f1's RTL, 03c89f2's layout scripts
+     - aare_aclr (base)
+     - GDS; final report -30.6 ps, all on the DDC inputs' capture registers
+     - -30.6
+     - -2.56
+     - +14.7 (FF)
+     - 
+     - 0
+     - 33,232 synthesized
+     - 
+   * - `reg_ack repair and final run: constraints read again after routing <15-reg-ack-and-final-run.rst>`_
+     - 2f489f1's RTL, 32c412f's first half
+     - aare_aclr (base)
+     - GDS
+     - -11.2
+     - -0.77
+     - +14.7 (FF)
+     - 
+     - 0
+     - 
+     - 
+   * - `reg_ack repair and final run: DDC hold eased up to routing <15-reg-ack-and-final-run.rst>`_
+     - 32c412f
+     - aare_aclr (base)
+     - GDS; flat timing +16.2 ps setup, +12.4 ps hold
+     - +24.5
+     - 0
+     - +12.4 (FF)
+     - 
+     - 0
+     - 
+     - 
+   * - `reg_ack repair and final run: final run <15-reg-ack-and-final-run.rst>`_
+     - e30737f
+     - aclr_path
+     - whole sign-off: SIGNOFF PASS with the release bars
+     - +19.5 (sign-off)
+     - 0
+     - +6.8 (FF, sign-off)
+     - 
+     - 0
+     - 82,064 synthesized
+     - 15,076
+   * - `reg_ack repair and final run: final run <15-reg-ack-and-final-run.rst>`_
+     - e30737f
+     - aare_aclr (base)
+     - whole sign-off: SIGNOFF FAIL, record alone (cell area, wire length, excepted endpoints moved)
+     - +27.5 (sign-off)
+     - 0
+     - +11.4 (FF, sign-off)
+     - 
+     - 0
+     - 33,232 synthesized
+     - 7,375
+   * - `reg_ack repair and final run: final run <15-reg-ack-and-final-run.rst>`_
+     - e30737f
+     - aare_aclr (ECO)
+     - ECO to GDS; whole sign-off not ended at the time of writing
+     - +24.5 (ECO's timer)
+     - 0
+     - +12.4 (FF, ECO's timer)
+     - 
+     - 0
+     - 
+     - 
