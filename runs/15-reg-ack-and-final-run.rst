@@ -1,5 +1,5 @@
 Release 1.2: reg_ack under rst_n alone, the top's layout and the final run
-=========================================================================
+==========================================================================
 
 With rst_n alone asserted, reg_ack fell between two ctrl_clk edges while the
 controller ran on. This record gives the fault, its repair and the tests
