@@ -3,6 +3,13 @@
 include = ["signoff/aare_aclr.limits.toml", "signoff/aare_aclr.bumps.toml", "signoff/aare_aclr.coverage.toml",
   "signoff/aare_aclr.common.toml"]
 design = "build/eco/design.json"
+# The patched bench's models build slower than the base top's: one C++ file of the bench module is
+# 21.4 MB against 17.8 MB. Alone on the machine's 15 cores, the simulator's builds of the ECO'd
+# top's models took 59 and 67 minutes, and those of the power workload and the mutants did not
+# end within the time-out, against 41 to 47 minutes for the base top's (run record "Release 1.2:
+# the renewed record and the tops' release runs"). Sign-off ran at a patience of 3; 6 gives every
+# tool twice the time, and no bar changes.
+patience = 6
 
 [files]
 synth = "build/eco/synth/aare_aclr/aare_aclr.v"
