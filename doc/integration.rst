@@ -6,8 +6,12 @@ of the interface document (Aare-ACLR interface): the outline and pins, the
 clocks and resets as seen from outside, the power grid and the hand-off
 views. Every figure that comes from a layout or a run is one of release
 1.2's final run, ``make signoff`` on a clean checkout of commit e30737f
-(run records, release 1.2's reg_ack repair and final run). The partition's
-layout there equals that of releases 1.0 and 1.1 by DEF checksum.
+(run records, release 1.2's reg_ack repair and final run). Release 1.2 is
+commit 54a5296: the commits after e30737f up to it change no input of a
+layout, so its layouts are those of that run, and the tops' release runs on
+them are in the run record "Release 1.2: the renewed record and the tops'
+release runs". The partition's layout there equals that of releases 1.0 and
+1.1 by DEF checksum.
 
 Floorplan
 ---------

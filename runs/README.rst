@@ -438,3 +438,47 @@ reached or the figure was not taken.
      - 0
      - 
      - 
+   * - `release 1.2: release runs <16-release-1.2-signoff.rst>`_
+     - 4d4a01a
+     - aare_aclr (base)
+     - whole sign-off: SIGNOFF PASS with the release bars
+     - +27.5 (sign-off)
+     - 0
+     - +11.4 (FF, sign-off)
+     - 
+     - 0
+     - 33,232 synthesized
+     - 7,375
+   * - `release 1.2: release runs <16-release-1.2-signoff.rst>`_
+     - 4d4a01a
+     - aare_aclr (ECO)
+     - whole sign-off, twice: SIGNOFF FAIL on time-outs of the simulator's builds (beside the partition's run: bench, gatesim, mutants, power, ir; alone: mutants, power, ir), record on the figures not measured
+     - +27.5 (sign-off)
+     - 0
+     - +11.4 (FF, sign-off)
+     - 
+     - 0
+     - 33,334 synthesized
+     - 7,380
+   * - `release 1.2: release runs <16-release-1.2-signoff.rst>`_
+     - 4d4a01a
+     - aclr_path
+     - whole sign-off with the release bars: stopped with the machine before its end; 19 checks passed, none failed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `release 1.2: release runs <16-release-1.2-signoff.rst>`_
+     - 54a5296
+     - aare_aclr (ECO)
+     - whole sign-off: SIGNOFF PASS with the release bars (patience 6)
+     - +27.5 (sign-off)
+     - 0
+     - +11.4 (FF, sign-off)
+     - 
+     - 0
+     - 33,334 synthesized
+     - 7,380
