@@ -277,3 +277,91 @@ What stays open
   40 s that sign-off asks for; sign-off notes it and passes.
 - CI takes over an hour (76 minutes for the last landing), against its aim
   of 30 minutes.
+
+Report excerpts
+---------------
+
+The check lines of the ECO'd top's run on 54a5296, as the sign-off command printed
+them (notes and the lock line, which compares nothing here, left out)::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 41 s
+    PASS  size         2 of 2 items passed, 51 s
+    PASS  structure    6 of 6 items passed, 59 s
+    PASS  grid         7 of 7 items passed, 90 s
+    PASS  equiv        6 of 6 items passed, 159 s
+    PASS  parasitics   3 of 3 items passed, 169 s
+    PASS  electrical   19 of 19 items passed, 172 s
+    PASS  slack        63 of 63 items passed, 184 s
+    PASS  crossings    8 of 8 items passed, 186 s
+    PASS  corners      14 of 14 items passed, 189 s
+    PASS  design       14 of 14 items passed, 205 s
+    PASS  frozen       6 of 6 items passed, 229 s
+    PASS  exceptions   3 of 3 items passed, 721 s
+    PASS  clocks       24 of 24 items passed, 721 s
+    PASS  constrained  26 of 26 items passed, 721 s
+    PASS  sdc          33 of 33 items passed, 722 s
+    PASS  lvs          7 of 7 items passed, 1163 s
+    PASS  macros       15 of 15 items passed, 3808 s
+    PASS  bench        16 of 16 items passed, 4251 s
+    PASS  coverage     6 of 6 items passed, 4648 s
+    PASS  rtl          7 of 7 items passed, 4663 s
+    PASS  routing      6 of 6 items passed, 4696 s
+    PASS  gatesim      24 of 24 items passed, 5053 s
+    PASS  drc          3 of 3 items passed, 6919 s
+    PASS  power        4 of 4 items passed, 7112 s
+    PASS  ir           2 of 2 items passed, 7325 s
+    PASS  mutants      2 of 2 items passed, 8264 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS aare_aclr_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+The check lines of the base top's run on 4d4a01a, left out as above::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 31 s
+    PASS  size         2 of 2 items passed, 33 s
+    PASS  structure    6 of 6 items passed, 37 s
+    PASS  design       14 of 14 items passed, 58 s
+    PASS  equiv        6 of 6 items passed, 74 s
+    PASS  grid         7 of 7 items passed, 87 s
+    PASS  crossings    8 of 8 items passed, 104 s
+    PASS  parasitics   3 of 3 items passed, 366 s
+    PASS  electrical   19 of 19 items passed, 366 s
+    PASS  slack        63 of 63 items passed, 372 s
+    PASS  corners      14 of 14 items passed, 381 s
+    PASS  lvs          7 of 7 items passed, 1445 s
+    PASS  exceptions   3 of 3 items passed, 3158 s
+    PASS  clocks       24 of 24 items passed, 3159 s
+    PASS  constrained  26 of 26 items passed, 3159 s
+    PASS  sdc          33 of 33 items passed, 3160 s
+    PASS  rtl          7 of 7 items passed, 3265 s
+    PASS  bench        16 of 16 items passed, 5169 s
+    PASS  coverage     6 of 6 items passed, 5183 s
+    PASS  macros       15 of 15 items passed, 5704 s
+    PASS  power        4 of 4 items passed, 5825 s
+    PASS  routing      6 of 6 items passed, 5937 s
+    PASS  gatesim      24 of 24 items passed, 5945 s
+    PASS  ir           2 of 2 items passed, 6141 s
+    PASS  mutants      2 of 2 items passed, 6491 s
+    PASS  drc          3 of 3 items passed, 7136 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS aare_aclr: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The failed checks of the ECO'd top's second run on 4d4a01a, alone at patience 3,
+with the error that each of the three time-outs gave (here for power and ir)::
+
+    error run: make had not finished after 60 minutes (patience = 3 triples every time-out); see build/signoff/aare_aclr_eco/activity/compile.log
+    ERROR power        0 of 1 items passed, 6628 s
+    ERROR ir           0 of 1 items passed, 6628 s
+    ERROR mutants      0 of 1 items passed, 7322 s
+    FAIL  record       19 of 20 items passed, 0 s
+    SIGNOFF FAIL aare_aclr_eco (not signed off): 26 passed; failed: mutants, power, ir, record; not applicable: lock, antenna, rebuilt, faults
