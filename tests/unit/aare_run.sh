@@ -11,7 +11,7 @@ if [ "$test" = all ]; then
   failed=0
   for run in "aare_mask_tb stream" "aare_mask_tb aclr" "aare_top_tb fill" "aare_top_tb align" \
              "aare_top_tb check" "aare_top_tb refuse" "aare_top_tb bist" "aare_top_tb reset" \
-             "aare_top_tb ack"; do
+             "aare_top_tb ack" "aare_top_tb stall" "aare_top_tb nofill"; do
     set -- $run
     if "$root/build/top/unit/$1/sim" +data="$root/build/top/unit/data" +break="$2" > "$root/build/top/unit/$1/break_$2.log" 2>&1; then
       echo "FAIL $1 passed with broken input $2"

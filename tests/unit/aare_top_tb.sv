@@ -630,6 +630,92 @@ module aare_top_tb;
     check_reg(16'h0003, 32'd16, "rst_n restores FRAMES");
   endtask
 
+  // rst_n alone falls quarters quarter periods of ctrl_clk (and 50 ps) after a write request of
+  // COEF_index rises, and stays low for 5 periods; the controller drops the request at the first rising edge
+  // at which it sees reg_ack, and otherwise holds it through the reset. With fill set, COEF_FILL
+  // of every tap runs, so the hub takes the write and waits for the fill. seen is the edge of the
+  // reset at which reg_ack was first seen: 0 before the reset, -1 not by edge 2. value is
+  // COEF_index read once the fill has ended, after 0x2222 was written before the fill.
+  task automatic write_into_reset(input bit fill, input int index, input int quarters,
+                                  output int seen, output logic [31:0] value);
+    int edges = 0;
+    bit held = 1'b1;
+    logic [15:0] addr = 16'h2000 + 16'(index);
+    write_reg(addr, 32'h2222);
+    check_reg(addr, 32'h2222, "COEF before the reset");
+    // the broken inputs: "nofill", no fill is started, so the write does not wait; "stall", the
+    // hub waits with no fill running, as if one ran
+    if (fill && broken != "nofill") write_reg(16'h0020, 32'h0008_1111);
+    if (!fill && broken == "stall") force u_dut.u_hub.stall = 1'b1;
+    seen = -1;
+    @(posedge ctrl_clk);
+    #1;
+    reg_req = 1'b1;
+    reg_we = 1'b1;
+    reg_addr = addr;
+    reg_wdata = 32'h3000 | 32'(index);
+    fork
+      begin
+        // 50 ps past the quarter point, so that no fall meets a ctrl_clk edge
+        #(quarters * CTRL_HALF / 2 + 49);
+        rst_n = 1'b0;
+        #(5 * 2 * CTRL_HALF);
+        rst_n = 1'b1;
+      end
+    join_none
+    // sampled as a controller clocked on the rising edge takes it
+    while (held && (rst_n || edges < 2)) begin
+      @(posedge ctrl_clk);
+      if (!rst_n) edges++;
+      if (reg_ack) begin
+        seen = rst_n ? 0 : edges;
+        held = 1'b0;
+      end
+    end
+    if (held) begin
+      // served as a new request once the reset has ended
+      do @(posedge ctrl_clk); while (!reg_ack);
+    end
+    #1;
+    reg_req = 1'b0;
+    do @(posedge ctrl_clk); while (reg_ack || !rst_n);
+    ctrl_ticks(8);
+    release u_dut.u_hub.stall;
+    wait_status(9, 1'b0, 10);
+    read_reg(addr, value);
+  endtask
+
+  // An acknowledge at edge 1 or 2 of rst_n alone is that of a write the hub took: one that waits
+  // for a fill is dropped by the reset, acknowledged or not, and one that does not wait is
+  // performed. Each kind must be acknowledged at edge 1 or 2 at least once.
+  task automatic test_write_into_reset();
+    int seen;
+    logic [31:0] value;
+    int in_reset [2] = '{0, 0};
+    string kind;
+    for (int fill = 1; fill >= 0; fill--) begin
+      kind = fill ? "waiting" : "not waiting";
+      for (int index = 5; index <= 4000; index += 3995) begin
+        for (int quarters = fill ? 12 : 4; quarters < 20; quarters++) begin
+          write_into_reset(fill[0], index, quarters, seen, value);
+          if (seen == 1 || seen == 2) in_reset[fill]++;
+          if ($test$plusargs("trace"))
+            $display("WRITE %s COEF_%0d rst_n after %0d quarters: reg_ack at edge %0d, reads %h",
+                     kind, index, quarters, seen, value);
+          if (fill && seen >= 0 && value !== 32'h2222 && value !== 32'h1111)
+            fail($sformatf("%s write of COEF_%0d acknowledged at reset edge %0d reads %h, where rst_n drops it",
+                           kind, index, seen, value));
+          if ((!fill || seen < 0) && value !== (32'h3000 | 32'(index)))
+            fail($sformatf("%s write of COEF_%0d, reg_ack at reset edge %0d, reads %h, where it is performed",
+                           kind, index, seen, value));
+        end
+      end
+      if (in_reset[fill] == 0)
+        fail($sformatf("no %s write acknowledged at edge 1 or 2 of the reset", kind));
+      $display("%s writes acknowledged at edge 1 or 2 of rst_n alone: %0d", kind, in_reset[fill]);
+    end
+  endtask
+
   task automatic test_resets();
     int accepts;
     bit acked;
@@ -682,6 +768,7 @@ module aare_top_tb;
     check_reg(16'h0003, 32'd16, "core reset restores FRAMES");
 
     for (int eighth = 1; eighth < 8; eighth++) reset_on_ack(eighth);
+    test_write_into_reset();
   endtask
 
   // the shortest reset that never replays a transfer
