@@ -250,7 +250,7 @@ these changes:
   treats its own reset. Under rst_n alone the port changes only at ctrl_clk
   edges, so a controller that runs on samples it as usual: reg_ack falls at
   the second rising edge after the assertion at the latest, and an
-  acknowledge before it is that of a transfer the hub performed
+  acknowledge before it is that of a transfer the hub took
   (Aare-ACLR interface, Register port).
 
 The top was laid out again from the repaired RTL, with the same floorplan,

@@ -62,11 +62,13 @@ these edges and those below may be one edge later.
   change only at ``ctrl_clk`` rising edges. ``reg_ack`` falls at edge 2 at
   the latest, so a controller clocked on the rising edge sees it low from
   edge 3 on. At edges 1 and 2 it may see ``reg_ack`` high only for a
-  transfer that the register hub performed before its reset, and a read
-  then carries the value from before the reset. ``rst_n`` clears the hub and
+  transfer that the register hub took before its reset, and a read then
+  carries the value from before the reset. ``rst_n`` clears the hub and
   both halves of the crossing, so any other transfer, a request taken at
   edge 1 or 2 among them, ends without an acknowledge, and a request still
-  high when the resets end is served as a new one.
+  high when the resets end is served as a new one. ``rst_n`` also drops a
+  write that the hub has taken but not yet performed, which is one that
+  waits for a fill, whether or not it has been acknowledged.
 
 ``reg_ack`` then stays low until both resets have ended and the port takes a
 request again.

@@ -307,7 +307,7 @@ edge 1, the port samples a request at edges 1 and 2 and takes none from
 edge 3 on, until both resets have ended. Under ``rst_n`` alone ``reg_ack``
 falls at edge 2 at the latest: a controller clocked on the rising edge may
 see it high at edges 1 and 2, only for a transfer that the register hub
-performed before its reset, and sees it low from edge 3 on. Where the
+took before its reset, and sees it low from edge 3 on. Where the
 assertion comes within a flip-flop's setup time of edge 1, each of these
 edges may be one edge later.
 
@@ -320,7 +320,10 @@ rst_n         every core register to its reset value, a measurement ended
               taken from edge 3. A transfer not acknowledged by then, one
               taken at edge 1 or 2 among them, ends without an acknowledge,
               and its request, if still high when the resets end, is served
-              as a new one. SRAM contents are kept.
+              as a new one. A write that the hub has taken but not
+              yet performed, which is one that waits for a fill, is
+              dropped, whether or not it has been acknowledged. SRAM
+              contents are kept.
 ctrl_rst_n    ``reg_ack`` low from the assertion and no request taken from
               edge 3. Both halves of the crossing go on, so a transfer in
               flight, one taken at edge 1 or 2 among them, is completed and

@@ -34,6 +34,11 @@ edge. A request that the port samples at edge 1 or 2 is therefore never
 performed under rst_n; the crossing is cleared at edge 3, and the request,
 if still high when the resets end, is served as a new one.
 
+The reason given above holds for a read. For a write the done flag rises
+when the hub accepts it, so a write acknowledged at edge 1 or 2 may still
+be waiting for a fill and is then dropped by the reset (run record
+"Release 1.2: writes acknowledged at the first edges of rst_n alone").
+
 Every output of the register port was checked for a change off a ctrl_clk
 edge: reg_rdata is a flip-flop of ctrl_clk without reset, and reg_ack is
 the AND of ctrl_clk flip-flops, of which only the port reset's synchronizer

@@ -482,3 +482,14 @@ reached or the figure was not taken.
      - 0
      - 33,334 synthesized
      - 7,380
+   * - `writes acknowledged at the first edges of rst_n alone <17-acknowledge-in-rst-n.rst>`_
+     - af6d165
+     - aare_aclr (unit bench, RTL)
+     - unit bench of the top: 48 writes into rst_n alone, 32 of them acknowledged at edge 1 or 2; waiting writes dropped, others performed; both failing inputs fail
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
