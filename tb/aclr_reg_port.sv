@@ -159,7 +159,7 @@ interface aclr_reg_port (
   // edge of rst_n alone on, or at the first edge after both rose. It is sampled as a controller
   // clocked on that edge takes it. core_edges counts the rising edges since rst_n fell, this one
   // included: under rst_n alone reg_ack may stay high up to the second, for a transfer that the
-  // hub performed before its reset.
+  // hub took before its reset.
   int          ack_in_reset = 0;
   int          core_edges = 0;
   bit          reset_at_edge = 1'b0;

@@ -1927,7 +1927,7 @@ endtask
 // eighths of a period after one and clear of clk edges. The controller runs on and holds
 // reg_req for 8 periods after reg_ack rises. reg_ack changes only at ctrl_clk edges (the port
 // monitor), is low from the second rising edge of the reset on, and while high carries the
-// transfer that the hub performed.
+// transfer that the hub took.
 int core_ack_edges_high = 0;
 
 task automatic core_reset_on_ack(input int number);
@@ -1995,7 +1995,7 @@ task automatic core_reset_on_ack(input int number);
         else
           high_seen = 1'b1;
         if (port.rdata !== (write ? 32'h0 : prior))
-          fail($sformatf("%s: reg_ack in the reset with reg_rdata %h, where it carries the transfer that the hub performed",
+          fail($sformatf("%s: reg_ack in the reset with reg_rdata %h, where it carries the transfer that the hub took",
                          what, port.rdata));
       end
     end
