@@ -630,19 +630,29 @@ module aare_top_tb;
     check_reg(16'h0003, 32'd16, "rst_n restores FRAMES");
   endtask
 
-  // rst_n alone falls quarters quarter periods of ctrl_clk (and 50 ps) after a write request of
-  // COEF_index rises, and stays low for 5 periods; the controller drops the request at the first rising edge
-  // at which it sees reg_ack, and otherwise holds it through the reset. With fill set, COEF_FILL
-  // of every tap runs, so the hub takes the write and waits for the fill. seen is the edge of the
-  // reset at which reg_ack was first seen: 0 before the reset, -1 not by edge 2. value is
-  // COEF_index read once the fill has ended, after 0x2222 was written before the fill.
-  task automatic write_into_reset(input bit fill, input int index, input int quarters,
+  // the written value of each address in the writes into a reset
+  function automatic logic [31:0] new_value(input logic [15:0] addr);
+    return 32'h3000 | 32'(addr[11:0]);
+  endfunction
+
+  function automatic string reg_name(input logic [15:0] addr);
+    if (addr[15:13] == 3'b001) return $sformatf("COEF_%0d", addr[12:0]);
+    return $sformatf("MASK_LIMIT_%0d", addr[9:1]);
+  endfunction
+
+  // rst_n alone falls quarters quarter periods of ctrl_clk (and 50 ps) after a write request to
+  // addr (a COEF or MASK_LIMIT register) rises, and stays low for 5 periods; the controller drops
+  // the request at the first rising edge at which it sees reg_ack, and otherwise holds it through
+  // the reset. With fill set, COEF_FILL of every tap runs, so the hub takes the write and waits
+  // for the fill. seen is the edge of the reset at which reg_ack was first seen: 0 before the
+  // reset, -1 not by edge 2. value is addr read once the fill has ended, after 0x2222 was written
+  // before the fill.
+  task automatic write_into_reset(input bit fill, input logic [15:0] addr, input int quarters,
                                   output int seen, output logic [31:0] value);
     int edges = 0;
     bit held = 1'b1;
-    logic [15:0] addr = 16'h2000 + 16'(index);
     write_reg(addr, 32'h2222);
-    check_reg(addr, 32'h2222, "COEF before the reset");
+    check_reg(addr, 32'h2222, "register before the reset");
     // the broken inputs: "nofill", no fill is started, so the write does not wait; "stall", the
     // hub waits with no fill running, as if one ran
     if (fill && broken != "nofill") write_reg(16'h0020, 32'h0008_1111);
@@ -653,7 +663,7 @@ module aare_top_tb;
     reg_req = 1'b1;
     reg_we = 1'b1;
     reg_addr = addr;
-    reg_wdata = 32'h3000 | 32'(index);
+    reg_wdata = new_value(addr);
     fork
       begin
         // 50 ps past the quarter point, so that no fall meets a ctrl_clk edge
@@ -687,27 +697,30 @@ module aare_top_tb;
 
   // An acknowledge at edge 1 or 2 of rst_n alone is that of a write the hub took: one that waits
   // for a fill is dropped by the reset, acknowledged or not, and one that does not wait is
-  // performed. Each kind must be acknowledged at edge 1 or 2 at least once.
+  // performed. Each kind must be acknowledged at edge 1 or 2 at least once. A dropped COEF write
+  // reads 0x2222, or 0x1111 where the cut fill reached it; the coefficient fill leaves MASK alone.
   task automatic test_write_into_reset();
     int seen;
     logic [31:0] value;
     int in_reset [2] = '{0, 0};
     string kind;
+    logic [15:0] addrs [4] = '{16'h2000 + 16'd5, 16'h2000 + 16'd4000, 16'h4000 + 16'd2 * 16'd7,
+                               16'h4000 + 16'd2 * 16'd400};
     for (int fill = 1; fill >= 0; fill--) begin
       kind = fill ? "waiting" : "not waiting";
-      for (int index = 5; index <= 4000; index += 3995) begin
+      foreach (addrs[a]) begin
         for (int quarters = fill ? 12 : 4; quarters < 20; quarters++) begin
-          write_into_reset(fill[0], index, quarters, seen, value);
+          write_into_reset(fill[0], addrs[a], quarters, seen, value);
           if (seen == 1 || seen == 2) in_reset[fill]++;
           if ($test$plusargs("trace"))
-            $display("WRITE %s COEF_%0d rst_n after %0d quarters: reg_ack at edge %0d, reads %h",
-                     kind, index, quarters, seen, value);
-          if (fill && seen >= 0 && value !== 32'h2222 && value !== 32'h1111)
-            fail($sformatf("%s write of COEF_%0d acknowledged at reset edge %0d reads %h, where rst_n drops it",
-                           kind, index, seen, value));
-          if ((!fill || seen < 0) && value !== (32'h3000 | 32'(index)))
-            fail($sformatf("%s write of COEF_%0d, reg_ack at reset edge %0d, reads %h, where it is performed",
-                           kind, index, seen, value));
+            $display("WRITE %s %s rst_n after %0d quarters: reg_ack at edge %0d, reads %h",
+                     kind, reg_name(addrs[a]), quarters, seen, value);
+          if (fill && seen >= 0 && value !== 32'h2222 && !(addrs[a][14] == 1'b0 && value === 32'h1111))
+            fail($sformatf("%s write of %s acknowledged at reset edge %0d reads %h, where rst_n drops it",
+                           kind, reg_name(addrs[a]), seen, value));
+          if ((!fill || seen < 0) && value !== new_value(addrs[a]))
+            fail($sformatf("%s write of %s, reg_ack at reset edge %0d, reads %h, where it is performed",
+                           kind, reg_name(addrs[a]), seen, value));
         end
       end
       if (in_reset[fill] == 0)
