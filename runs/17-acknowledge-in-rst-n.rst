@@ -32,16 +32,18 @@ Test
 ----
 
 The unit bench of the top (``tests/unit/aare_top_tb.sv``, partitions
-stubbed) got a test of writes into rst_n alone (7c6a34c; the make target
-``unit-top`` in af6d165, run by ``make test`` and so by CI). Input: both
-resets ended, COEF_n (0x2000 + n, n = 5 and 4000) written 0x2222 and read
-back; for the waiting kind, COEF_FILL written 0x00081111 (every tap, 768
-core cycles of FILL_BUSY). The controller then raises a write of COEF_n =
-0x3000 + n and drops the request at the first ctrl_clk rising edge at which
-it sees reg_ack, or holds it through the reset if it sees none by edge 2.
-rst_n alone falls a whole number of quarter periods of ctrl_clk and 50 ps
-after the request rose, and stays low for 5 periods; ctrl_rst_n stays high.
-Once FILL_BUSY is clear, COEF_n is read.
+stubbed) got a test of writes into rst_n alone (7c6a34c for COEF, b771a73
+for MASK_LIMIT; the make target ``unit-top`` in af6d165, run by ``make
+test`` and so by CI). Input: both resets ended, a register R written 0x2222
+and read back, R being COEF_5, COEF_4000 (0x2000 + n), MASK_LIMIT_7 or
+MASK_LIMIT_400 (0x4000 + 2n); for the waiting kind, COEF_FILL written
+0x00081111 (every tap, 768 core cycles of FILL_BUSY), which a MASK access
+waits for too. The controller then raises a write of R = 0x3000 + the low
+12 bits of R's address and drops the request at the first ctrl_clk rising
+edge at which it sees reg_ack, or holds it through the reset if it sees
+none by edge 2. rst_n alone falls a whole number of quarter periods of
+ctrl_clk and 50 ps after the request rose, and stays low for 5 periods;
+ctrl_rst_n stays high. Once FILL_BUSY is clear, R is read.
 
 The 50 ps keep each fall clear of a ctrl_clk edge. A fall at the same
 instant as an edge (the first version of the test) was taken by the
@@ -49,7 +51,8 @@ synchronizer one edge later, which the interface allows for an assertion
 within a flip-flop's setup time of edge 1, and the test then counted an
 acknowledge at edge 2 as one at edge 3.
 
-Results of ``make unit-top`` on a clean checkout of af6d165:
+Results of ``make unit-top`` on a clean checkout of b771a73, with the
+four registers in the order above:
 
 .. list-table::
    :header-rows: 1
@@ -57,42 +60,42 @@ Results of ``make unit-top`` on a clean checkout of af6d165:
    * - kind
      - rst_n after the request (periods)
      - reg_ack first seen
-     - COEF_5, COEF_4000 read after the reset
+     - read after the reset
    * - waiting (fill running)
      - 3.00 to 3.75
      - edge 2 (4 cases each)
-     - 0x1111 (the cut fill reached it), 0x2222: dropped
+     - 0x1111 (the cut fill reached it), 0x2222, 0x2222, 0x2222: dropped
    * - waiting (fill running)
      - 4.00 to 4.75
      - edge 1 (4 cases each)
-     - 0x1111, 0x2222: dropped
+     - 0x1111, 0x2222, 0x2222, 0x2222: dropped
    * - not waiting
      - 1.00 to 2.75
      - not by edge 2; the request is held and served after the reset
-     - 0x3005, 0x3FA0: performed
+     - 0x3005, 0x3FA0, 0x300E, 0x3320: performed
    * - not waiting
      - 3.00 to 3.75
      - edge 2 (4 cases each)
-     - 0x3005, 0x3FA0: performed
+     - the same: performed
    * - not waiting
      - 4.00 to 4.75
      - edge 1 (4 cases each)
-     - 0x3005, 0x3FA0: performed
+     - the same: performed
 
-16 waiting and 16 non-waiting writes were acknowledged at edge 1 or 2; the
+32 waiting and 32 non-waiting writes were acknowledged at edge 1 or 2; the
 test fails if either kind has none. The test fails a waiting write,
-acknowledged before or at edge 2, that reads 0x3000 + n, and a non-waiting
-write, or one held through the reset, that does not.
+acknowledged before or at edge 2, that reads its new value, and a
+non-waiting write, or one held through the reset, that does not.
 
 Failing inputs, in the same run (``tests/unit/aare_run.sh all``):
 
 - ``nofill``: no fill is started, so the "waiting" writes do not wait:
   ``FAIL waiting write of COEF_5 acknowledged at reset edge 2 reads
-  00003005, where rst_n drops it``, one line for each of the 16 writes
+  00003005, where rst_n drops it``, one line for each of the 32 writes
   acknowledged at edge 1 or 2.
 - ``stall``: the hub's wait is forced with no fill running:
   ``FAIL not waiting write of COEF_5, reg_ack at reset edge 2, reads
-  00002222, where it is performed``, one line for each of the 16 writes
+  00002222, where it is performed``, one line for each of the 32 writes
   acknowledged at edge 1 or 2.
 
 A design-side failing input for the waiting check, the hub's wait forced
@@ -123,5 +126,5 @@ Open
 
 - The check runs in the unit bench, with the partitions stubbed, not in the
   bench of the whole top or at gate level.
-- It covers COEF writes; MASK, START, BIST_START and the fills wait on the
-  same ``stall`` and were not run.
+- It covers COEF and MASK_LIMIT writes; MASK_SEG writes, START,
+  BIST_START and the fills wait on the same ``stall`` and were not run.

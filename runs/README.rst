@@ -483,9 +483,9 @@ reached or the figure was not taken.
      - 33,334 synthesized
      - 7,380
    * - `writes acknowledged at the first edges of rst_n alone <17-acknowledge-in-rst-n.rst>`_
-     - af6d165
+     - b771a73
      - aare_aclr (unit bench, RTL)
-     - unit bench of the top: 48 writes into rst_n alone, 32 of them acknowledged at edge 1 or 2; waiting writes dropped, others performed; both failing inputs fail
+     - unit bench of the top: 96 writes into rst_n alone (COEF, MASK_LIMIT), 64 of them acknowledged at edge 1 or 2; waiting writes dropped, others performed; both failing inputs fail
      - 
      - 
      - 
